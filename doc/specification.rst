@@ -1,0 +1,885 @@
+=======================
+Gila-TTP specification
+=======================
+
+Gila-TTP is the track-trigger partition of the drift-chamber trigger ASIC. It takes the
+two-bit hit codes of 3,072 chamber wires in eight octants, scores every wire against its two
+neighbours in the same layer, and sums the scores into 32 sub-sectors with an eight-bin sliding
+window. A 64-bit hodoscope word gates the sub-sectors, adjacent gated pairs form sixteen sector
+sums, and a 16-12-1 INT8 perceptron makes one trigger decision per time bin. When the global
+trigger accepts a bin, the partition streams the raw hits of an eight-bin window out of a 32-bin
+history. The partition is built on the ASAP7 PDK and closes at 1.125 GHz at the slow corner.
+
+The ports, the register map, the readout packet and the rules that you see at the ports are given
+in the Gila-TTP interface. This document gives the function behind them and the physical design.
+
+
+Design
+======
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+   * - Sector tile, hardened
+     - ``ttp_tile``
+     - ``u_tile0`` to ``u_tile7``, one layout
+     - 24,000 at four layer groups
+   * - Top
+     - ``ttp_top``
+     - 1
+     - 18,000 of its own
+
+The eight tiles are identical. A tile has no number, parameter override or strap, and every
+difference between octants is decoded at the top. The size of the tile is set by
+``LAYER_GROUPS`` in the package ``ttp_pkg`` (2 to 6, now 4). It is fixed after the first
+synthesis at the value that brings the tile nearest 24,000 cells.
+
+Data flow
+---------
+
+Hits arrive for all octants in lockstep. One ``core_clk`` cycle carries one layer of 24 wires per
+octant, and the 16 layers of a time bin follow each other, so one bin takes 16 cycles. The top
+registers the hits, frames the bins, exchanges the edge wires between neighbouring octants and
+drives one tile per octant. Each tile scores its 24 wires through the table of the layer's group,
+sums the scores per sub-sector, accumulates the bin and keeps the sliding-window sum of each
+sub-sector. The top collects the 32 window sums, gates them with the hodoscope word, adds them in
+pairs into sixteen sector sums, converts these to INT8 and classifies the bin. Alongside, the top
+writes every layer into the history, from which the readout engine serves accepts. An AXI4-Lite
+slave on ``axi_clk`` loads the tables, the weights and the settings.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Drives
+   * - ``core_clk``
+     - 0.889 ns (1.125 GHz)
+     - 5.0 ns
+     - the trigger path, history, readout, configuration registers and the tiles
+   * - ``axi_clk``
+     - 1.778 ns (562.5 MHz)
+     - 5.0 ns
+     - the AXI protocol logic with its request and response registers
+
+``axi_clk`` is divided from the same source upstream. Its rising edges coincide with every other
+rising edge of ``core_clk``. There are no asynchronous clocks, so every path between the two
+domains is an ordinary single-cycle synchronous path in both directions, and no synchronizer sits
+on data. Setup is closed at SS, 0.63 V and 100 C with 5% OCV derates, and hold at SS and FF.
+Clock uncertainty is 27 ps for setup and 8 ps for hold in both modes.
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and
+both clocks run at 200 MHz.
+
+
+Tile function
+=============
+
+Wire index
+----------
+
+The code of wire *w* (0 to 23) is ``hit_code[2w+1:2w]``: 0 for no hit, 1 to 3 for the energy-loss
+class. The table index of wire *w* is the 6-bit value {left code, own code, right code}, with the
+left neighbour's code in bits [5:4]. Wire 0's left neighbour is wire 23 of octant N-1 and wire 23's
+right neighbour is wire 0 of octant N+1, with octant numbers taken modulo 8. The top supplies these
+two codes on ``hit_left`` and ``hit_right``.
+
+Group select and lookup
+-----------------------
+
+Layer *L* uses table group ``floor(L * LAYER_GROUPS / 16)``. With four groups, layers 0 to 3 use
+group 0 and layers 12 to 15 use group 3. Each group holds 64 entries of 5-bit signed scores
+(-16 to 15) in flops, 320 bits per group. The tables have no reset and keep their contents over a
+core reset.
+
+Every cycle the table of one group fans out to 24 lookup multiplexers. To keep that stage short
+enough for RVT cells, the group select is a stage of its own: the selected group's 320 bits are
+loaded into an active-table register while the 24 indices are delayed beside it. The lookup stage
+is then only a 64:1 multiplexer per wire from the active-table register into the score register.
+
+Sub-sector sums and accumulation
+--------------------------------
+
+The 24 scores are summed into four sub-sectors of six consecutive wires, so sub-sector *s* holds
+wires 6s to 6s+5 and its partial sum lies between -96 and 90. Each layer carries three flags from
+the top: ``valid`` (the cycle carries a layer), ``close`` (close the open bin before this cycle's
+layer is added) and ``run`` (the value of ``CTRL.run`` that travels with this layer). The
+accumulate stage does the following in every cycle, for each sub-sector::
+
+    p = (valid and run) ? partial : 0
+    if close:
+        if run:  window <= window + acc - hist[7];  hist <= {hist[6:0], acc}
+        else:    window <= 0;  hist <= 0
+        sum_valid <= 1;  acc <= p
+    else:
+        acc <= acc + p
+
+``acc`` is the 12-bit signed bin sum, ``hist`` holds the eight last bin sums and ``window`` is the
+15-bit signed window sum. A bin has at most 16 layers, because the top closes it at layer 15, so
+``acc`` stays within -1,536 and 1,440 and ``window`` within -12,288 and 11,520. Neither can wrap.
+
+Windows
+-------
+
+A reset clears ``acc``, ``hist`` and ``window``, so the bins before the first eight after reset
+count as zero. While ``run`` is 0, every close clears the window and its history, so the bins
+that closed before ``run`` was set count as zero as well. The window of a sub-sector is therefore
+the sum of the last eight bins whose close carried ``run`` = 1, taken since the last reset or the
+last close with ``run`` = 0, and fewer bins where there are fewer.
+
+``sum_valid`` pulses for one cycle after every close, with or without ``run``, and
+``sum_window`` then holds the four new window sums (sub-sector *s* at bits [15s+14:15s]).
+
+Table access
+------------
+
+``cfg_wr`` writes ``cfg_wdata`` into entry ``cfg_entry`` of group ``cfg_group``. The top raises
+``cfg_wr`` for one tile at a time. ``cfg_rdata`` is a registered copy of the entry that
+``cfg_group`` and ``cfg_entry`` address. A group number of ``LAYER_GROUPS`` or more writes nothing
+and reads 0. Every tile input and output is registered inside the tile.
+
+
+Top function
+============
+
+Framing
+-------
+
+The top registers ``hit_o0_code`` to ``hit_o7_code``, ``hit_valid``, ``hit_layer`` and
+``hit_bin`` in the hit input register at every ``core_clk`` edge. ``hit_bin`` is the 16-bit bin
+number that the whole trigger system shares. The decision, the hodoscope buffer, the accept and the
+readout all use it, so the partition keeps no bin count of its own and a core reset does not shift
+the numbering.
+
+The top alone frames bins. A bin is open from its first received layer until it closes. A valid
+layer follows when a bin is open, its layer number is one more than the last received layer, and
+its bin number is that of the open bin. The open bin closes by one of two rules:
+
+a. Layer 15 was received. The close marker goes to the tiles with the next cycle, whether or not
+   that cycle carries a layer.
+b. A valid layer arrives that does not follow. The close marker goes with that layer, which opens
+   a new bin.
+
+A received layer 15 always closes the bin by rule a. There is no other way to close a bin, so a
+gap with ``hit_valid`` low keeps the bin open however long it lasts. A valid layer that arrives
+while no bin is open opens a new bin and is not an error, whatever its layer number. Every close by
+rule b counts as a framing error in ``FRAMING_ERRORS``. Such a bin is still classified, and its
+missing layers count as layers without hits. A repeated layer makes two bins with the same number.
+Both are classified, and the history keeps the second.
+
+The close time of a bin is the edge that captures its layer 15 in the hit input register for
+rule a, and the edge that captures the layer that does not follow for rule b. The accept age is
+measured from it.
+
+``CTRL.run`` travels with the data. Each layer carries the value of ``run`` sampled at the edge
+that captures it in the hit input register, and a close marker carries the value sampled at the
+edge that captures the cycle it goes with.
+
+Edge-wire exchange and tile drive
+---------------------------------
+
+From the hit input register, the feeder of octant N sends the code of its wire 23 to tile N+1 as
+``hit_left`` and the code of its wire 0 to tile N-1 as ``hit_right``, octant numbers modulo 8.
+Together with the octant's own codes, every tile receives ``hit_valid``, ``hit_close``,
+``hit_run`` and ``hit_layer`` from the same stage, so all eight tiles work in lockstep. The tile
+does no framing and uses ``hit_layer`` only to select the table group.
+
+Collection and hodoscope gating
+-------------------------------
+
+When the tiles raise ``sum_valid``, the collection register next to the classifier takes the 32
+window sums. Sub-sector *k* = 4 × octant + *s* (0 to 31) passes when bit 2k or bit 2k+1 of the
+bin's hodoscope word is set, and is 0 otherwise.
+
+Hodoscope words wait in a buffer of four entries, indexed by bits [1:0] of the bin number. Each
+entry holds a valid flag, a 16-bit tag and the 64-bit word. Let G be the bin number of the last bin
+that was gated since reset, where a bin counts as gated from the cycle in which it is looked up. A
+word for bin *h* is in reach when no bin was gated yet since reset, or when
+1 ≤ (*h* - G) mod 65536 ≤ 4. A word in reach is written into entry ``h[1:0]`` and replaces
+what was there. A word out of reach, which includes a word for a bin already gated, is dropped and
+counted in ``HODO_DROPPED``.
+
+When bin *b* moves from the collection register to the gated sums, entry ``b[1:0]`` is looked up.
+If it is valid and its tag is *b*, its word gates the bin and the entry is invalidated. Otherwise
+every gate of the bin is closed, all its sums are 0 and ``HODO_MISSING`` counts the bin. The
+arrival window that follows from this is given in the Gila-TTP interface, Hodoscope. Like every
+counter, ``HODO_MISSING`` counts whether or not ``run`` is 1.
+
+Sector sums and INT8 conversion
+-------------------------------
+
+Sector *j* (0 to 15) is the sum of the gated sub-sectors 2j and 2j+1, a 16-bit signed value, so
+each octant forms sectors 2 × octant and 2 × octant + 1. Each sector sum becomes the classifier
+input ``x_j = sat8(sector_j >>> SHIFT_IN)``, where ``>>>`` is the arithmetic right shift and
+``sat8`` saturates to -128 and 127.
+
+
+Pipeline
+========
+
+Cycle 0 is the ``core_clk`` edge that captures layer 15 of bin *b* in the hit input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register loaded at that edge
+     - Level
+   * - 0
+     - hit input register (layer 15)
+     - top
+   * - 1
+     - tile input register (layer 15)
+     - tile
+   * - 2
+     - active-table register and delayed indices (layer 15), tile input register (close marker)
+     - tile
+   * - 3
+     - score register
+     - tile
+   * - 4
+     - sub-sector partial sums
+     - tile
+   * - 5
+     - bin accumulator, now including layer 15
+     - tile
+   * - 6
+     - window registers (close marker), ``sum_valid``, tile output
+     - tile
+   * - 7
+     - collection register
+     - top
+   * - 8
+     - gated sector sums (hodoscope lookup)
+     - top
+   * - 9
+     - INT8 classifier input register, with the settings of the pass
+     - top
+
+For a bin closed by rule b, the close marker reaches the tile input register one edge after the
+capture of the layer that does not follow, so the bin loads the INT8 register 8 edges after that
+capture.
+
+The requirement allows at most 11 cycles from cycle 0 to the gated sums at the classifier. The
+design uses 8, which leaves room for two repeater stages if placement needs them on the long
+wires between the tiles and the classifier. A stage added there moves every later row of the
+table, and the decision latency, by one cycle.
+
+
+Classifier
+==========
+
+Arithmetic
+----------
+
+The perceptron has 16 inputs, 12 hidden units and one output, with INT8 weights ``W1[k][j]``
+(*k* 0 to 11, *j* 0 to 15) and ``W2[k]`` and no biases::
+
+    a_k   = sum_j W1[k][j] * x_j                  24-bit accumulator
+    h_k   = sat8(max(a_k, 0) >>> SHIFT_HID)       0 to 127
+    o     = sum_k W2[k] * h_k                     24-bit accumulator
+    score = sat16(o >>> SHIFT_OUT)
+    trigger = (score >= THRESHOLD)                signed comparison
+
+``sat16`` saturates to -32,768 and 32,767. The largest magnitudes are 262,144 for ``a_k`` and
+195,072 for ``o``, so neither accumulator can overflow, and any accumulator of 20 bits or more
+gives the same result. Rounding is the arithmetic shift toward minus infinity followed by
+saturation, bit-exact to the reference model.
+
+Weight layout
+-------------
+
+Row *r* of bank *n* is 16 bytes. Bytes 0 to 7 sit in weight macro A and bytes 8 to 15 in weight
+macro B, both at address {n[2:0], r[3:0]}, and byte *i* of a macro word is at bits [8i+7:8i].
+Rows 0 to 11 hold ``W1[r][0..15]`` and bytes 0 to 11 of row 12 hold ``W2[0..11]``. Bytes 12 to 15
+of row 12 and rows 13 to 15 are not used by the classifier, but can be written and read. There are
+eight banks, and ``CTRL.bank`` selects the one in use.
+
+Schedule
+--------
+
+The classifier shares 16 INT8 multipliers between the hidden rows and the output row. A pass reads
+one row per cycle from both macros, 13 rows in 13 consecutive cycles: the 12 hidden rows, then the
+output row. Passes start at least 16 cycles apart, so every 16-cycle window leaves at least three
+cycles in which the macros are free. AXI weight accesses use only those cycles, so an access waits
+at most 13 cycles for its slot. The macros are single-port, and their read data is captured by a
+register at the edge after the read. A hidden row goes through the multipliers, two adder stages
+and the ReLU, shift and saturation. The output row is held until the last hidden unit is known and
+then uses the same multipliers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, in cycles of bin *b*
+     - Event
+   * - 9
+     - bin loads the INT8 register (the head of the queue)
+   * - 10
+     - pass starts, pass cycle 0
+   * - 11 + *r*
+     - row *r* (0 to 12) read from the macros
+   * - 16 + *r*
+     - hidden unit ``h_r`` (0 to 11) written
+   * - 24
+     - queue entry released, pass settings for the output kept
+   * - 28, 29, 30
+     - output products, partial sums, ``o``
+   * - 31
+     - decision register
+
+The next pass can start at edge 26, while the output row of this one is still in the adders, so the
+schedule holds one bin every 16 cycles.
+
+Queue
+-----
+
+The INT8 register is the head of a queue of two entries. An entry holds the 16 inputs and the
+settings of the pass: the bank, ``SHIFT_HID``, ``SHIFT_OUT``, ``THRESHOLD``, the bin number and
+the ``run`` bit of the bin's close marker. An entry stays at the head until its pass has read all
+13 rows, so the second entry holds at most one waiting bin. A bin that finds both entries full is
+dropped and counted in ``CLASS_DROPPED``, and no decision is made for it. Bins closed by rule a
+arrive 16 cycles apart, so the queue never holds more than one entry and the decision latency is
+fixed. Only bins that close early by rule b can arrive faster than the classifier works.
+
+Settings per pass
+-----------------
+
+The bank, ``SHIFT_HID``, ``SHIFT_OUT`` and ``THRESHOLD`` are sampled when the bin loads the INT8
+register, and ``SHIFT_IN`` is applied in the conversion that loads it. One bin is therefore always
+classified with one set of settings, however the registers change during its pass. A write takes
+effect from the first bin that loads the INT8 register at an edge after the core applied the write.
+
+Decision
+--------
+
+``dec_valid`` pulses for one cycle with ``dec_trigger``, ``dec_score`` and ``dec_bin`` for each
+classified bin whose close marker carried ``run`` = 1, and only while ``CTRL.run`` is 1. In every
+other cycle all ``dec_*`` outputs are 0, so tables that have not been loaded never reach a control
+output. The decision latency is given in the Gila-TTP interface, Decision.
+
+
+History and readout
+===================
+
+Organization
+------------
+
+The history holds 32 bins in twelve 256x64 macros. The address of a layer pair is
+{bin[4:0], layer[3:1]}, so each bin has eight rows. A row is 768 bits wide,
+{odd layer, even layer}, and each layer is {octant 7, ..., octant 0} with octant *o* at bits
+[48o+47:48o]. The three macros of band column *c* hold octants *c* and 7-c of both layers, which is
+exactly 192 bits.
+
+Each of the 32 slots (slot *s* holds the bins with ``bin[4:0]`` = *s*) keeps a 16-bit tag, a
+written flag and a 16-bit received-layer mask. The first received layer of a bin sets the slot's
+tag and its written flag, and restarts the mask with only that layer. Every later layer of the bin
+sets its own bit.
+
+Writes
+------
+
+Every received layer is written. A layer pair is written when its odd layer arrives. An even layer
+whose odd partner does not follow is written alone, and an odd layer without its even partner is
+written alone. A layer written alone is copied into both halves of its row, and the mask keeps the
+copy from being read. With normal framing there is at most one write every other cycle. Framing
+errors can cause writes in consecutive cycles. Writes never stall and have priority over reads, and
+the readout uses the free cycles. When you read out a bin, layers missing from its mask read as
+zeros, so no hits of an older bin that used the slot can appear.
+
+Accept and readout
+------------------
+
+An accept names a bin *b* and asks for bins b-7 to b. It is taken only when no readout is running,
+when all eight bins are in the history, and when it arrives at most 64 cycles after bin *b* closed.
+The packet then carries bins b-7 to b, oldest first, layer by layer, as three 128-bit beats per
+layer. The exact rules, the packet format and the receiver's budget for ``rd_ready`` are given in
+the Gila-TTP interface, Readout.
+
+Overrun is found by the slot tags, not by bin distance. Before a row is read, its slot's tag is
+compared with the bin being read. If the tag has changed, the writer has started to reuse the
+slot, the row's beats go out as zeros and the overrun flag of the packet is set.
+
+
+Configuration
+=============
+
+All configuration registers, the counters, the table bus and the weight port are in the core
+domain. The ``axi_clk`` domain holds only the AXI4-Lite protocol logic, one request register and
+one response register. A request crosses to the core as a level held until the core answers with
+a level acknowledge, in a four-phase handshake. The handshake does not depend on the phase of
+``axi_clk`` when a reset ends.
+
+The core applies a register write at the first ``core_clk`` edge after the ``axi_clk`` edge that
+loaded the request, and sets the acknowledge at that edge. The write response follows at the next
+``axi_clk`` edge. How the write then reaches the data path is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Path after the apply edge
+   * - ``CTRL``, ``SHIFT_*``, ``THRESHOLD``
+     - Register written at the apply edge. ``run`` is sampled by the hit input register, the other
+       settings by the INT8 register.
+   * - Table entry
+     - Broadcast bus: top register at the apply edge, column repeater register, tile input
+       register, table flop. The top enables the tile that the address names.
+   * - Weight row
+     - Words 0 to 2 go to a 128-bit staging register. A write to word 3 merges the staging
+       register with it and writes the whole row into both macros in the next free slot.
+
+Table reads return the tile's registered read-back through a return register in each column, with a
+fixed latency. Weight reads read the row in a free slot and return the addressed word. The register
+map and the exact timing of each write against the data path are given in the Gila-TTP interface,
+Configuration registers.
+
+
+Resets
+======
+
+Synchronizers
+-------------
+
+``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each is synchronized
+in its own domain by ``ttp_reset_sync``, three plain flops in series with the pin on the D input
+of the first. Both assertion and release therefore reach the domain three edges after the pin.
+Every register behind a synchronizer is reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. With ``test_mode`` = 1 the synchronizer output is held inactive, so a scan
+capture does not depend on the pins.
+
+The top sends the tiles a registered copy of the synchronized core reset, and each tile registers
+it once more. Every clock gate in front of registers with a reset has the reset ORed into its
+enable, so those registers are reset without a write and lose whatever a scan shift left in them.
+
+Each reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - Core reset
+     - the trigger path in the top and the tiles, the framing, the slot tags, written flags and
+       masks, the readout, the hodoscope buffer, the classifier queue, ``CTRL``, ``SHIFT_IN``,
+       ``SHIFT_HID``, ``SHIFT_OUT``, ``THRESHOLD``, the counters, the weight staging register
+       and the core half of the crossing
+     - the tables in the tiles, the weights in the macros, the history macros' contents and the
+       AXI protocol logic
+   * - AXI reset
+     - the AXI protocol logic, the request and response registers and the AXI half of the
+       crossing. The core half sees the synchronized AXI reset and drops any request or response
+       in flight. A weight access that the core has already passed to the classifier is completed
+       and its result is discarded.
+     - everything in the core domain. The trigger keeps running with its configuration.
+
+While the synchronized core reset is asserted, the AXI side makes no new offer on
+``s_axi_awready``, ``s_axi_wready`` or ``s_axi_arready``, so no transfer is taken for logic in
+reset. An access that the AXI side accepted before the core reset began and had not yet answered,
+or an offer that completes in the cycle the reset begins, is answered once with SLVERR and is
+never replayed. After a core reset ``run`` is 0, so any bin in progress when the reset ends is
+scored as zero and makes no decision.
+
+Minimum lengths
+---------------
+
+A reset pin must stay low long enough to clear every register, pipeline and handshake behind it.
+The length of the synchronized reset equals the number of edges at which the pin is sampled low,
+within one edge at each end when a sample is metastable. Each register stage that follows, such as
+the top's tile-reset register and the tile's own reset register, delays the reset by one edge but
+does not shorten it.
+
+The core reset must cover the following, counted in ``core_clk`` cycles of the synchronized reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+     - Reason
+   * - Synchronizer
+     - 1
+     - The first or the last sample of the pin can resolve either way.
+   * - Tile-reset register and tile reset register
+     - 0
+     - They delay the tile's reset by two edges. The tile leaves reset two cycles after the top,
+       while ``run`` is still 0.
+   * - Tile pipeline
+     - 2
+     - The first edge clears the layer flags. The partial-sum register has no reset and is
+       refilled from the cleared flags at that edge, so the accumulator needs a second edge.
+   * - Clock-gate latch
+     - 0
+     - The latch passes the enable, with the reset ORed in, during the low phase before the edge,
+       so a gated register is reset at the same edge as a plain one.
+   * - Crossing handshake
+     - 2
+     - The AXI side must see the reset at one of its own edges, which come every other
+       ``core_clk`` edge, to cancel its request with SLVERR. Otherwise the core half, freshly
+       reset, would find the request still raised and replay it.
+   * - Weight slot wait
+     - 0
+     - The core reset clears the weight port and the slot logic together, so no access is waited
+       for.
+
+These items run in parallel, so the core reset needs 1 + max(2, 2) = 3 cycles. The specified
+minimum is **32 core_clk cycles (16 axi_clk cycles)** of ``core_rst_n`` low, well above that
+need, and it is the length at which the testbench applies the core reset.
+
+For correctness the AXI reset needs little. The AXI side clears at one of its edges and the core
+half sees the synchronized AXI reset at the next ``core_clk`` edge, so one ``axi_clk`` cycle and
+one more for the synchronizer are enough. A weight access that the core half had already passed to
+the classifier, however, is completed before the core half takes another request, because the
+weight port is a level held until the access is done. Its minimum length is set so that this wait
+is over before the AXI side can present its first new request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``core_clk`` edges
+   * - Weight access taken by the core at the edge the AXI reset is asserted
+     - 0
+   * - Wait for a free slot
+     - 13
+   * - Macro access and completion pulse
+     - 2
+   * - Core half back to idle
+     - 1
+   * - AXI side after release: offer, handshake and request seen by the core
+     - 5 after release
+
+With a synchronized AXI reset of N ``axi_clk`` cycles, the first new request reaches the core at
+edge 2N + 5, which must come after edge 16, so N ≥ 6. One more cycle covers the synchronizer and
+one more is kept as margin, so the specified minimum is **8 axi_clk cycles (16 core_clk cycles)**
+of ``axi_rst_n`` low. A shorter
+AXI reset is still safe, because the core half holds the first new request until the old access is
+done, but that request then waits up to 16 cycles longer.
+
+Both resets may be asserted together, each for at least its own minimum, from any start state. The
+order in which they end is free.
+
+
+Floorplan
+=========
+
+Tile outline
+------------
+
+Utilization is counted on the routed tile: standard cells and taps, without fill or decap, over
+the core area. The tile's rows fill its outline, so the core area and the outline are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Synthesized cells (estimate)
+     - 24,000
+   * - Average synthesized cell area (estimate)
+     - 0.148 µm²
+   * - Synthesized cell area
+     - 3,550 µm²
+   * - Routed cell area, with scan flops, clock tree and repair (× 1.25)
+     - 4,440 µm²
+   * - Core area at 58% routed utilization
+     - 7,650 µm²
+   * - Outline from the width rule below
+     - 99.0 × 76.95 µm (285 rows of 0.270 µm), 7,620 µm²
+   * - Routed utilization of that outline
+     - 58.3%
+
+The width rule keeps the die at 2:1. With tiles 2 µm inside the die edges and 12 µm channels, the
+die is 4 × *w* + 40 µm wide and 2 × *h* + *band* + 4 µm high, so a 2:1 die needs
+*w* = *h* + *band* / 2 - 8 µm.
+
+The 1.25 factor and the average cell area are first estimates. The first synthesis replaces the
+cell area, the first full pass corrects the factor, and the outline is frozen into the limits at
+RTL freeze.
+
+Die, band and channels
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Band height
+     - 60 µm: the 42.0 µm history macro, a 2 µm halo above and below it, and 7 µm of rows along
+       each tile edge for the logic that drives and receives the tile ports
+   * - Channels between tiles
+     - 12 µm, plain, with no cells
+   * - Tile to die edge
+     - 2 µm on every side
+   * - Die
+     - 436 × 218 µm (95,048 µm²), 2:1
+
+The south row holds tiles 0, 1, 2 and 3 from west to east, placed R0. The north row holds tiles 7,
+6, 5 and 4 from west to east, placed MX. Every tile's pins therefore face the band, and the octant
+ring closes at each end of the die (tile 3 beside tile 4 in the east, tile 7 beside tile 0 in the
+west), so every edge-wire exchange stays within one column or between neighbouring columns.
+
+Columns
+-------
+
+The band is split into four columns under the tile pairs (0, 7), (1, 6), (2, 5) and (3, 4), with
+their boundaries on the centre lines of the channels. Each column holds the feeders of its two
+octants and the three history macros that store those octants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x (µm)
+     - Contents besides feeders and history macros
+     - Free rows (µm²)
+     - Cell area (µm², estimate)
+   * - 0
+     - 0 to 107
+     - AXI slave, configuration registers and counters, readout engine and output buffer, reset
+       synchronizers
+     - 3,560
+     - 690 (19%)
+   * - 1
+     - 107 to 218
+     - slot tags, written flags and masks, history write control
+     - 3,800
+     - 370 (10%)
+   * - 2
+     - 218 to 329
+     - none
+     - 3,800
+     - 370 (10%)
+   * - 3
+     - 329 to 436
+     - two weight macros, collection register, hodoscope buffer, gating, INT8 conversion,
+       classifier, decision and accept registers
+     - 2,580
+     - 1,780 (69%)
+
+Free rows are the column's band area less the macros and their 2 µm halos. The cell areas come
+from register counts before the first synthesis, at 0.148 µm² per cell and the 1.25 factor, and
+are estimates. Column 3 is the densest by far. If the first placement finds it above 70%, the
+classifier's multipliers and adder tree are given a region that extends west into column 2.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Size (µm)
+     - Count
+     - Wrapper
+   * - History
+     - ``fakeram_256x64``
+     - 16.72 × 42.0
+     - 12
+     - ``ttp_sram_256x64``
+   * - Weights
+     - ``fakeram7_128x64``
+     - 16.72 × 21.6
+     - 2
+     - ``ttp_sram_128x64``
+
+Both macros are single-port, with their signal and supply pins on M4 along one vertical edge (the
+left edge in R0). They are placed R0 or MY only, so the pins always face east or west. In each
+column two history macros face each other across one shared 10 µm pin channel (the west one MY,
+the east one R0), and the third is placed R0 with its pins toward the column's logic. History
+macros are centred in the band height. In column 3 the two weight macros are stacked (43.2 µm) and
+face the classifier. The timing views of both macros are typical only, so every figure that rests
+on them in this document is an estimate.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Side
+   * - Hits of octants 0 to 3, ``hit_valid``, ``hit_layer``, ``hit_bin``
+     - south, each octant in line with its tile
+   * - Hits of octants 4 to 7
+     - north, each octant in line with its tile
+   * - Hodoscope, accept and decision
+     - east
+   * - Readout, AXI4-Lite, resets and test ports
+     - west
+   * - ``core_clk``, ``axi_clk``
+     - middle of the west edge
+
+The hit wires of an octant reach the band over their tile on M7, unbuffered, about 80 µm. Tile
+pins sit on the tile's band-facing edge, with ``core_clk`` at its centre.
+
+Tile port budgets
+-----------------
+
+Every tile input is driven by a top register in the band and every tile output is received by one,
+so only register-to-port and port-to-register paths cross the tile boundary. Of the 862 ps that
+remain of the cycle after uncertainty, 500 ps are given to the top on both sides and 362 ps to the
+tile. The tile needs little, because its port registers sit next to its pins. The tile's SDC takes
+these delays against the mean clock arrival at the tile's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - Delay outside the tile (max, min)
+     - Left inside the tile
+   * - Inputs, including ``rst_n`` and the scan inputs
+     - 500 ps, 0 ps
+     - 362 ps from pin to input register
+   * - Outputs, including the scan outputs
+     - 500 ps, 0 ps
+     - 362 ps from output register to pin
+
+On the input side the top needs its register's clock-to-output at SS, the 30 ps by which that
+register may clock after the mean, and the wire to the tile pin. The longest input wires are the
+edge wires from the feeder of the neighbouring column, up to about 170 µm. On the output side the
+top needs the wire, the setup of the receiving register and its own 30 ps offset. The table
+read-back goes to a return register in the tile's own column, but the window sums run from tiles 0
+and 7 to the collection register in column 3, up to about 390 µm with repeaters.
+Both minimums are 0 because a top register clocks at most 30 ps before the mean, and its
+clock-to-output and wire at FF are longer than that. These figures are estimates until flat timing
+confirms them in the first full pass. If the window sums do not fit in 500 ps, a repeater
+register stage is added on the top side, as the Pipeline section allows.
+
+
+Clocking
+========
+
+``core_clk`` enters in the middle of the west edge and runs in a balanced trunk along the band to
+the centre of the die, 218 µm. An H-tree then takes it to branch points at x = 107 µm and
+x = 329 µm, and from there to the centres of the four columns (x = 51.5, 162.5, 273.5 and
+384.5 µm). Every column tap is therefore 384.5 µm of wire from the pin. From each tap, one branch
+goes to each of the two tile clock pins (30 µm away) and one feeds the column's own tree, which
+also drives the macro clock pins. The top delays each tile branch so that the tile pin receives the
+clock earlier by the tile's own insertion delay, as given by the tile's timing model. ``axi_clk``
+feeds only the west end, and its root is delayed so that its registers lie within the block skew
+of the ``core_clk`` registers they exchange data with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at the slow corner
+     - Target
+     - Limit
+   * - Pin to column tap
+     - 200 ps
+     -
+   * - Tile clock pin to tile flops
+     - 200 ps
+     -
+   * - Pin to any flop or macro clock pin
+     - 450 ps
+     - 595 ps
+   * - Skew within a tile
+     - 60 ps
+     - 80 ps
+   * - Skew block-wide, both clocks
+     - 90 ps
+     - 100 ps
+   * - Port registers from their level's mean arrival, every corner
+     - 30 ps
+     - 44 ps (5% of the period)
+   * - Clock-pin slew at TT
+     - 50 ps
+     - 60 ps
+
+Most tile flops sit behind clock gates, and the tile's port registers do not. The tree must
+balance the gated branches against the ungated ones, or the mean moves away from the port
+registers. The clock script measures the port registers' offset from the mean at every corner.
+
+
+Power grid and IR drop
+======================
+
+The top's supply mesh runs on M8 and M9 over the whole die, and its M9 straps are the block's
+supply pins. Tiles have M1 rails and M5 and M6 straps and bring their supply pins out on M6, where
+the top reaches them with via stacks through M7. The macros' supply pins on M4 are crossed by the
+M5 straps of a macro grid.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add: 1.0%
+(6.3 mV) for the tile and 2.0% (12.6 mV) for the top. The top's IR check must count the current of
+the eight tiles. The tile's timing model carries no power, so the top's check takes each tile's
+power from the tile's own routed run, and counts 3 mW for each 256x64 macro and 2 mW for each
+128x64 macro, since their models carry none. The M8 and M9 mesh is sized from the estimate below
+before any routed figure exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Consumer
+     - Power (estimate)
+   * - Eight tiles
+     - 8 × 5 mW
+   * - Top logic
+     - 10 mW
+   * - Twelve history macros
+     - 36 mW
+   * - Two weight macros
+     - 4 mW
+   * - Total
+     - 90 mW, 143 mA at 0.63 V
+
+The tile and top logic figures are estimates from the cell counts. They are replaced by the routed
+runs' power in the first full pass.
+
+
+Vt plan and leakage recovery
+============================
+
+The partition is implemented with RVT and LVT cells, and SLVT is used only where timing repair
+needs it. Each level (the tile and the top) must end with at most 25% SLVT cells and at least 35%
+RVT cells. The lookup multiplexers are most of the tile's cells, which is why the group select has
+its own stage: their stage must close with RVT.
+
+After closure, a leakage ECO on each level's routed database swaps cells that have slack to a
+higher Vt until that level meets the mix. The ECO keeps the masters of the clock-tree cells and of
+the tile's port registers, so the tile's timing model and insertion delay, to which the top was
+balanced, do not move. Each level then signs off again with the same limits and reports its TT
+leakage before and after. Flat timing is run again after both ECOs.
+
+
+Scan
+====
+
+Scan is full mux-D scan. The scan flops are swapped in after the floorplan and stitched by location
+after a first global placement. The scan flop's QN output inverts the chain where it is used.
+Chains stay within one clock domain, so no lockup latches are needed. Every clock gate is an
+``ICGx1`` cell behind ``ttp_clock_gate``, with its test enable tied to ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Count
+     - Flops per chain (estimate)
+     - Ports
+   * - Tile *t*, chain *c*
+     - 6 per tile, 48 in all
+     - about 420 (2,500 flops)
+     - ``scan_in[6t+c]``, ``scan_out[6t+c]``
+   * - Top
+     - 16
+     - about 350 (5,500 flops)
+     - ``scan_in[63:48]``, ``scan_out[63:48]``
+
+No chain may be longer than 600 flops. The ``axi_clk`` flops fill top chains of their own. In
+``shift`` both clocks run at 5.0 ns and every scan port has 2.0 ns each way.
