@@ -175,7 +175,8 @@ def test_live_latency():
         check("SHIFT_IN accepted at load %+d" % (write - load), model.passes[0]["shift_in"], expected)
 
     # a table write accepted at C reaches layers captured from C + 3
-    for write, expected in ((4, 36), (2, 48)):
+    for write in (4, 2):
+        expected = 12 * sum(1 for layer in range(tm.LAYERS) if layer * tm.LAYER_GROUPS // tm.LAYERS == 0 and 6 + layer >= write + 3)
         t = small_scenario("table")
         t.hit(6, 0, 50, [0] * tm.OCTANTS)
         t.hit(7, 1, 50, [0] * tm.OCTANTS)
@@ -199,7 +200,7 @@ def test_bad_input_fails():
     model = tm.Model()
     check("unmapped address gives SLVERR", model.access({"addr": 0x0018, "write": 0}, 0), (tm.SLVERR, 0))
     check("group past LAYER_GROUPS gives SLVERR",
-          model.access({"addr": gv.table_address(0, 4, 0), "write": 1, "data": 1}, 0), (tm.SLVERR, 0))
+          model.access({"addr": gv.table_address(0, tm.LAYER_GROUPS, 0), "write": 1, "data": 1}, 0), (tm.SLVERR, 0))
 
 
 for test in (test_single_hit, test_edge_exchange, test_saturation, test_perceptron, test_window_rollover,

@@ -1,12 +1,24 @@
 """Gila-TTP reference model"""
 
+import pathlib
+import re
 from dataclasses import dataclass, field
+
+
+# Read the table group count from the RTL package, so the model and the design never differ in it
+def _package_constant(name):
+    package = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "ttp_pkg.sv"
+    found = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", package.read_text())
+    if not found:
+        raise RuntimeError(f"{name} not found in {package}")
+    return int(found[1])
+
 
 # sizes
 OCTANTS = 8
 WIRES = 24
 LAYERS = 16
-LAYER_GROUPS = 4
+LAYER_GROUPS = _package_constant("LAYER_GROUPS")
 TABLE_ENTRIES = 64
 SUBSECTORS = 4
 SECTORS = 16
