@@ -117,3 +117,8 @@ check-floorplan-faults: $(BUILD)/ttp_tile/place/placed.def
 		else grep -h "^FAIL" $(BUILD)/ttp_tile/place/fault_$$fault.txt | sed "s/^/$$fault: /"; fi; \
 	done
 .PHONY: check-floorplan-faults
+
+# Checks run by CI
+test:
+	bash scripts/test.sh
+.PHONY: test

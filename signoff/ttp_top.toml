@@ -1,0 +1,41 @@
+# Top level with the eight tiles as one hardened block
+include = "signoff/ttp_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/ttp_top/synth/ttp_top.v"
+def = "build/flow/ttp_top/final.def"
+gds = "build/flow/ttp_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ttp_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ttp_top_shift.sdc"]
+
+[[macro]]
+name = "ttp_tile"
+lef = "build/flow/ttp_tile/place/ttp_tile.lef"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain by a three-stage synchronizer"
