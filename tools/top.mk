@@ -1,0 +1,86 @@
+# Top level stages for the Makefile
+# Needs BUILD, PYTHON, the stamp function and tools/flow.mk from the Makefile.
+
+TOP_DIR := $(BUILD)/ttp_top
+TOP_SDC := constraints/ttp_top_func.sdc
+TOP_RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/filelist.f 2>/dev/null)
+TOP_LAYOUT := flow/libraries.tcl flow/dont_use.tcl flow/top/settings.tcl flow/top/columns.tcl
+TILE_DB := $(BUILD)/ttp_tile/place/placed.odb
+TILE_LEF := $(BUILD)/ttp_tile/place/ttp_tile.lef
+TILE_VIEWS := $(TOP_DIR)/tile_views
+TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(TILE_LEF)
+TOP_LAYOUT_LIBS = $(TOP_MACRO_LIBS) $(TILE_VIEWS)/ttp_tile_ss.lib
+top_layout = FLOW_TOP=ttp_top FLOW_SDC=$(TOP_SDC)
+
+# Tile timing model from the placed tile
+# The tile's abstract comes from the tile flow.
+$(TOP_DIR)/tile_views.sha: FORCE
+	$(call stamp,$(TILE_DB) constraints/ttp_tile_func.sdc flow/top/tile_views.tcl tools/top.mk)
+
+$(TILE_VIEWS)/ttp_tile_ss.lib: MACRO_LEFS =
+$(TILE_VIEWS)/ttp_tile_ss.lib: MACRO_LIBS =
+$(TILE_VIEWS)/ttp_tile_ss.lib: $(TOP_DIR)/tile_views.sha
+	@echo "tile views: ttp_top"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@TILE_DB=$(TILE_DB) TILE_SDC=constraints/ttp_tile_func.sdc \
+		$(call layout,flow/top/tile_views.tcl,$(@D),tile_views) || (tail -20 $(@D)/tile_views.log; exit 1)
+	@grep -h "^tile views:" $(@D)/tile_views.log
+
+# Synthesis with the tiles as black boxes
+$(TOP_DIR)/synth.sha: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk tools/top.mk)
+
+$(TOP_DIR)/synth/ttp_top.v: MACRO_LIBS = $(TOP_MACRO_LIBS)
+$(TOP_DIR)/synth/ttp_top.v: BLACK_BOXES = ttp_tile
+$(TOP_DIR)/synth/ttp_top.v: $(TOP_DIR)/synth.sha
+	@echo "synth: ttp_top"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@printf '%s\n' $(TOP_RTL) > $(@D)/files.f
+	@$(call synthesize,ttp_top,$(@D)/files.f,$(TOP_SDC),$(@D)) || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# Floorplan: tiles, memories, rows, taps, grid, pins and scan swap
+$(TOP_DIR)/floorplan.sha: $(TOP_DIR)/synth/ttp_top.v $(TILE_VIEWS)/ttp_tile_ss.lib FORCE
+	$(call stamp,$(TOP_DIR)/synth/ttp_top.v $(TILE_LEF) $(TILE_VIEWS)/ttp_tile_ss.lib $(TOP_SDC) \
+		$(TOP_LAYOUT) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl \
+		flow/scan_swap.tcl tools/flow.mk tools/top.mk)
+
+$(TOP_DIR)/floorplan/floorplan.odb $(TOP_DIR)/place/placed.def: MACRO_LEFS = $(TOP_MACRO_LEFS)
+$(TOP_DIR)/floorplan/floorplan.odb $(TOP_DIR)/place/placed.def: MACRO_LIBS = $(TOP_LAYOUT_LIBS)
+$(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan.sha
+	@echo "floorplan: ttp_top"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(top_layout) FLOW_NETLIST=$(TOP_DIR)/synth/ttp_top.v \
+		$(call layout,flow/top/floorplan.tcl,$(@D),floorplan) || (tail -20 $(@D)/floorplan.log; exit 1)
+	@grep -h "^floorplan:\|^pins:\|^scan swap:\|^columns:" $(@D)/floorplan.log
+
+# Placement: global placement, scan stitch, repair and legalization
+$(TOP_DIR)/place.sha: $(TOP_DIR)/floorplan/floorplan.odb FORCE
+	$(call stamp,$(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) $(TOP_LAYOUT) flow/top/place.tcl flow/top/pins.tcl \
+		flow/top/scan_stitch.tcl tools/flow.mk tools/top.mk)
+
+$(TOP_DIR)/place/placed.def: $(TOP_DIR)/place.sha
+	@echo "place: ttp_top"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(top_layout) FLOW_DB=$(TOP_DIR)/floorplan/floorplan.odb \
+		$(call layout,flow/top/place.tcl,$(@D),place) || (tail -20 $(@D)/place.log; exit 1)
+	@grep -h "^place:\|^scan stitch:\|^columns:" $(@D)/place.log
+
+# Picture of the placed top
+$(TOP_DIR)/place/placed.png: $(TOP_DIR)/place/placed.def flow/top/picture.tcl
+	@echo "picture: ttp_top"
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(LAYOUT_THREADS) -no_init -no_splash -gui -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1 \
+		|| (tail -20 $(@D)/picture.log; exit 1)
+
+# Early sign-off on the placed top
+top-early: $(TOP_DIR)/place/placed.def
+	signoff run signoff/ttp_top.toml --early $< --out $(TOP_DIR)/early
+
+top-views: $(TILE_VIEWS)/ttp_tile_ss.lib
+top-synth: $(TOP_DIR)/synth/ttp_top.v
+top-floorplan: $(TOP_DIR)/floorplan/floorplan.odb
+top-place: $(TOP_DIR)/place/placed.def
+top-picture: $(TOP_DIR)/place/placed.png
+.PHONY: top-views top-synth top-floorplan top-place top-picture top-early
