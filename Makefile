@@ -9,17 +9,12 @@ PYTHON ?= python3
 include tools/flow.mk
 
 # Levels
-LEVELS := ttp_tile ttp_top
+LEVELS := ttp_tile
 ttp_tile_short := tile
-ttp_top_short := top
 ttp_tile_rtl := rtl/ttp_pkg.sv rtl/ttp_clock_gate.sv $(sort $(wildcard rtl/ttp_tile_*.sv)) rtl/ttp_tile.sv
-ttp_top_rtl = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/filelist.f 2>/dev/null)
 ttp_tile_macro_libs :=
 ttp_tile_macro_lefs :=
 ttp_tile_black_boxes :=
-ttp_top_macro_libs := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
-ttp_top_macro_lefs := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(BUILD)/ttp_tile/place/ttp_tile.lef
-ttp_top_black_boxes := ttp_tile
 
 # Stamps
 # A stamp holds the sums of a stage's inputs and is rewritten only when they change, so a stage is redone
@@ -100,6 +95,9 @@ $$($(1)_short)-early: $$($(1)_dir)/place/placed.def
 	$$($(1)_short)-check $$($(1)_short)-equiv $$($(1)_short)-early
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Top level stages, with the tiles as hard blocks
+include tools/top.mk
 
 # All levels
 synth: $(foreach level,$(LEVELS),$($(level)_short)-synth)

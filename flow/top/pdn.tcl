@@ -1,0 +1,43 @@
+# Top power grid
+
+# Connect the supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Band rails and straps, mesh over the die
+# The M2 copy of each rail gives the vias up to M5 a landing, as in the tile. M9 runs to the die edge over the
+# tiles and its straps are the block's supply pins. M8 stops at the core edge, so that it brings no pins of its own.
+define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0 -extend_to_boundary
+
+# Vias of the band and mesh
+# Stacks from M6 up and the M8 to M9 arrays get a wider cut pitch, because the default arrays break the kit's via
+# spacing there (V6 at 0.078 um, V8 at 0.114 um).
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Memory grids
+# The SRAM supply pins run on M4 across the macro, so M5 straps cross them and meet the band's M6 straps.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list $history_master $weight_master] \
+    -halo [lrepeat 4 [expr {$macro_halo / 2.0}]]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+# Tile grids
+# A tile brings its supplies out on M6 straps, and stacks through M7 and M8 join each of them to every M9 strap
+# that crosses it. M7 carries no strap over a tile, so its tracks stay free for the hit wires.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master
+add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch {0.114 0.114}
+
+pdngen
