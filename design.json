@@ -81,6 +81,7 @@
   "spec": "doc/specification.rst",
   "model": "model/ttp_model.py",
   "macros": [
+    "ttp_tile",
     "fakeram_256x64",
     "fakeram7_128x64"
   ],
