@@ -7,6 +7,7 @@ TOP_RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/filelist.f 2>/dev/null)
 TOP_LAYOUT := flow/libraries.tcl flow/dont_use.tcl flow/top/settings.tcl flow/top/columns.tcl
 TILE_DB := $(BUILD)/ttp_tile/place/placed.odb
 TILE_LEF := $(BUILD)/ttp_tile/place/ttp_tile.lef
+TILE_CHAINS := $(BUILD)/ttp_tile/place/scan_chains.txt
 TILE_VIEWS := $(TOP_DIR)/tile_views
 TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(TILE_LEF)
@@ -14,8 +15,8 @@ TOP_LAYOUT_LIBS = $(TOP_MACRO_LIBS) $(TILE_VIEWS)/ttp_tile_ss.lib
 top_layout = FLOW_TOP=ttp_top FLOW_SDC=$(TOP_SDC)
 
 # Tile timing model from the placed tile
-# The tile's abstract comes from the tile flow.
-$(TOP_DIR)/tile_views.sha: FORCE
+# The tile's abstract comes from the tile flow, which make runs first.
+$(TOP_DIR)/tile_views.sha: $(BUILD)/ttp_tile/place/placed.def FORCE
 	$(call stamp,$(TILE_DB) constraints/ttp_tile_func.sdc flow/top/tile_views.tcl tools/top.mk)
 
 $(TILE_VIEWS)/ttp_tile_ss.lib: MACRO_LEFS =
@@ -57,22 +58,42 @@ $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan.sha
 
 # Placement: global placement, scan stitch, repair and legalization
 $(TOP_DIR)/place.sha: $(TOP_DIR)/floorplan/floorplan.odb FORCE
-	$(call stamp,$(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) $(TOP_LAYOUT) flow/top/place.tcl flow/top/pins.tcl \
-		flow/top/scan_stitch.tcl tools/flow.mk tools/top.mk)
+	$(call stamp,$(TOP_DIR)/floorplan/floorplan.odb $(TILE_CHAINS) $(TOP_SDC) $(TOP_LAYOUT) flow/top/place.tcl \
+		flow/top/pins.tcl flow/top/scan_stitch.tcl tools/flow.mk tools/top.mk)
 
 $(TOP_DIR)/place/placed.def: $(TOP_DIR)/place.sha
 	@echo "place: ttp_top"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@$(top_layout) FLOW_DB=$(TOP_DIR)/floorplan/floorplan.odb \
+	@$(top_layout) FLOW_DB=$(TOP_DIR)/floorplan/floorplan.odb TILE_CHAINS=$(TILE_CHAINS) \
 		$(call layout,flow/top/place.tcl,$(@D),place) || (tail -20 $(@D)/place.log; exit 1)
 	@grep -h "^place:\|^scan stitch:\|^columns:" $(@D)/place.log
 
-# Picture of the placed top
+# Picture of the placed top, full size and at README size
 $(TOP_DIR)/place/placed.png: $(TOP_DIR)/place/placed.def flow/top/picture.tcl
 	@echo "picture: ttp_top"
-	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ \
+		FLOW_SMALL_IMAGE=$(@D)/placed_small.png QT_QPA_PLATFORM=offscreen \
 		openroad -threads $(LAYOUT_THREADS) -no_init -no_splash -gui -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1 \
 		|| (tail -20 $(@D)/picture.log; exit 1)
+
+# Floorplan and scan check of the placed top
+# The tile's chain record gives the length of each tile chain that a top chain passes through.
+TOP_CHECK = $(PYTHON) scripts/check_floorplan.py --level ttp_top --def $(TOP_DIR)/place/placed.def \
+	--settings flow/top/settings.tcl --chains $(TOP_DIR)/place/scan_chains.txt --limits signoff/ttp_top.limits.toml \
+	--block-chains ttp_tile=$(TILE_CHAINS) $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef))
+
+$(TOP_DIR)/place/check.txt: $(TOP_DIR)/place/placed.def scripts/check_floorplan.py flow/top/settings.tcl
+	@set -o pipefail; $(TOP_CHECK) | tee $@.new
+	@mv $@.new $@
+
+# Floorplan check of the top on spoiled inputs
+# Each fault must make the check fail, which shows that it can.
+top-check-faults: $(TOP_DIR)/place/placed.def
+	@for fault in pin_side chain utilization macro; do \
+		if $(TOP_CHECK) --fault $$fault > $(TOP_DIR)/place/fault_$$fault.txt; then \
+			echo "top-check-faults: $$fault was not caught"; exit 1; \
+		else grep -h "^FAIL" $(TOP_DIR)/place/fault_$$fault.txt | sed "s/^/$$fault: /"; fi; \
+	done
 
 # Early sign-off on the placed top
 top-early: $(TOP_DIR)/place/placed.def
@@ -83,4 +104,5 @@ top-synth: $(TOP_DIR)/synth/ttp_top.v
 top-floorplan: $(TOP_DIR)/floorplan/floorplan.odb
 top-place: $(TOP_DIR)/place/placed.def
 top-picture: $(TOP_DIR)/place/placed.png
-.PHONY: top-views top-synth top-floorplan top-place top-picture top-early
+top-check: $(TOP_DIR)/place/check.txt
+.PHONY: top-views top-synth top-floorplan top-place top-picture top-check top-check-faults top-early
