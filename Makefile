@@ -74,7 +74,7 @@ $$($(1)_dir)/place/placed.png: $$($(1)_dir)/place/placed.def flow/picture.tcl
 		openroad -no_init -no_splash -gui -exit flow/picture.tcl > $$(@D)/picture.log 2>&1 || (tail -20 $$(@D)/picture.log; exit 1)
 
 $$($(1)_dir)/place/check.txt: $$($(1)_dir)/place/placed.def scripts/check_floorplan.py flow/$$($(1)_short)/settings.tcl
-	@$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --settings flow/$$($(1)_short)/settings.tcl \
+	@set -o pipefail; $(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --settings flow/$$($(1)_short)/settings.tcl \
 		--chains $$($(1)_dir)/place/scan_chains.txt --limits signoff/$(1).limits.toml \
 		$$(foreach lef,$$($(1)_macro_lefs),--lef $$(lef)) | tee $$@.new
 	@mv $$@.new $$@

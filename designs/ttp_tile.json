@@ -40,6 +40,7 @@
       "rtl/ttp_accept.sv",
       "rtl/ttp_readout_buffer.sv",
       "rtl/ttp_readout.sv",
+      "rtl/ttp_config_decode.sv",
       "rtl/ttp_axi_slave.sv",
       "rtl/ttp_config_counter.sv",
       "rtl/ttp_config.sv",

@@ -145,7 +145,9 @@ def inject(design, fault):
     if fault == "pin_side":
         name = next(pin for pin, data in design["pins"].items() if data["use"] == "SIGNAL" and data["box"] is not None)
         box = design["pins"][name]["box"]
-        design["pins"][name]["box"] = [box[0], design["die"][1], box[2], design["die"][1] + box[3] - box[1]]
+        middle_x = (design["die"][0] + design["die"][2]) // 2
+        middle_y = (design["die"][1] + design["die"][3]) // 2
+        design["pins"][name]["box"] = [middle_x, middle_y, middle_x + box[2] - box[0], middle_y + box[3] - box[1]]
     elif fault == "chain":
         for name, terms in design["nets"].items():
             sinks = [term for term in terms if term[1] == "SI"]
@@ -153,7 +155,7 @@ def inject(design, fault):
                 design["nets"][name] = [term for term in terms if term != sinks[0]]
                 break
     elif fault == "utilization":
-        design["rows"] = design["rows"][: len(design["rows"]) * 3 // 4]
+        design["rows"] = design["rows"][::3]
     elif fault == "macro":
         first = next(iter(design["components"]))
         design["components"][first]["orient"] = "S"
@@ -168,6 +170,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--block-chains", action="append", default=[], metavar="MASTER=FILE",
+                        help="chain record of a hardened block, whose scan chains the level's chains pass through")
     parser.add_argument("--fault", choices=FAULTS, help="spoil the design on purpose, to see the check fail")
     options = parser.parse_args()
 
@@ -207,9 +211,15 @@ def main():
     target = float(settings["routed_utilization"])
     growth = float(settings["synthesis_growth"])
     utilization = cell_area / row_area if row_area else math.inf
-    report.check("utilization", target / growth <= utilization <= target,
-                 f"cells and taps {cell_area:.1f} um2 over rows {row_area:.1f} um2 = {100 * utilization:.1f} %, "
-                 f"placed window {100 * target / growth:.1f} to {100 * target:.1f} %")
+    # A tile is held to a window around its routed target, a top's band only to the upper bound
+    if settings.get("utilization_rule") == "upper":
+        report.check("utilization", utilization <= target / growth,
+                     f"cells and taps {cell_area:.1f} um2 over rows {row_area:.1f} um2 = {100 * utilization:.1f} %, "
+                     f"placed bound {100 * target / growth:.1f} %")
+    else:
+        report.check("utilization", target / growth <= utilization <= target,
+                     f"cells and taps {cell_area:.1f} um2 over rows {row_area:.1f} um2 = {100 * utilization:.1f} %, "
+                     f"placed window {100 * target / growth:.1f} to {100 * target:.1f} %")
 
     # Placement
     unplaced = [name for name, data in design["components"].items() if data["status"] == "UNPLACED"]
@@ -283,61 +293,132 @@ def main():
                  f"{sorted(supplies)} on {supply}; wrong {wrong_supply}")
 
     # Scan chains
-    check_chains(design, settings, options.chains, report)
+    block_chains = dict(item.split("=", 1) for item in options.block_chains)
+    check_chains(design, settings, options.chains, block_chains, report)
 
     print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)
 
 
-def check_chains(design, settings, chain_file, report):
+def read_chain_record(path):
+    """Chains of a stitching record: each a list of flop names and (tile, scan input) pairs."""
+    recorded = {}
+    lengths = {}
+    current = None
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "chain":
+            current = int(re.search(r"\[(\d+)\]", words[1]).group(1))
+            recorded[current] = []
+            lengths[current] = int(words[3])
+        elif len(words) == 5:
+            recorded[current].append((clean(words[1]), words[2]))
+        else:
+            recorded[current].append(clean(words[1]))
+    return recorded, lengths
+
+
+def check_chains(design, settings, chain_file, block_chains, report):
     flops = {name for name, data in design["components"].items() if data["master"].startswith("SDFH")}
     loads_of = design["nets"]
     net_of = {}
     for net, terms in design["nets"].items():
         for term in terms:
             net_of[term] = net
+    master_of = {name: data["master"] for name, data in design["components"].items()}
+
+    # Lengths of the chains inside hardened blocks
+    block_lengths = {}
+    for master, path in block_chains.items():
+        _, lengths = read_chain_record(path)
+        block_lengths[master] = lengths
 
     # Trace each chain from its scan input
+    # Buffers and inverters that repair put on a link are followed, with the inversions they add. A hardened block's
+    # scan input leads on from its scan output of the same index, and counts the length of its own chain.
+    # Find the scan pins that a net reaches, through the buffers and inverters that repair put on it
+    def scan_sinks(net, chain):
+        found = []
+        pending = [(net, 0)]
+        visited = set()
+        while pending:
+            net, inverted = pending.pop()
+            if net is None or net in visited:
+                continue
+            visited.add(net)
+            for cell, pin in loads_of.get(net, []):
+                master = master_of.get(cell, "")
+                if cell == "PIN" and pin == f"scan_out[{chain}]":
+                    found.append(("port", cell, pin, inverted))
+                elif pin == "SI" and cell in flops:
+                    found.append(("flop", cell, pin, inverted))
+                elif master in block_lengths and pin.startswith("scan_in["):
+                    found.append(("block", cell, pin, inverted))
+                elif pin == "A" and master.startswith(("BUF", "INV")):
+                    pending.append((net_of.get((cell, "Y")), inverted ^ master.startswith("INV")))
+        return found
+
     first = int(settings.get("scan_first_chain", 0))
     count = int(settings["scan_chains"])
     limit = int(settings["scan_chain_limit"])
     seen = set()
     traced = {}
+    lengths = {}
     problems = []
     for chain in range(first, first + count):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
         order = []
+        length = 0
+        inversions = 0
+        end = False
         while net is not None:
-            next_flops = [term[0] for term in loads_of[net] if term[1] == "SI" and term[0] in flops]
-            if len(next_flops) != 1:
+            sinks = scan_sinks(net, chain)
+            if len(sinks) != 1:
                 break
-            flop = next_flops[0]
-            if flop in seen:
-                problems.append(f"{flop} twice")
+            kind, cell, pin, inverted = sinks[0]
+            inversions += inverted
+            if kind == "port":
+                end = True
                 break
-            seen.add(flop)
-            order.append(flop)
-            net = net_of.get((flop, "QN"))
-        end = None
-        if net is not None:
-            terms = loads_of[net]
-            if ("PIN", f"scan_out[{chain}]") in terms:
-                end = "direct"
+            if kind == "flop":
+                if cell in seen:
+                    problems.append(f"{cell} twice")
+                    break
+                seen.add(cell)
+                order.append(cell)
+                length += 1
+                inversions += 1
+                net = net_of.get((cell, "QN"))
             else:
-                inverters = [term[0] for term in terms if term[1] == "A" and design["components"].get(term[0], {}).get("master", "").startswith("INV")]
-                for inverter in inverters:
-                    if ("PIN", f"scan_out[{chain}]") in loads_of.get(net_of.get((inverter, "Y")), []):
-                        end = "inverter"
-        if end is None:
-            problems.append(f"chain {chain} does not reach scan_out[{chain}] after {len(order)} flops")
-        elif (end == "inverter") != (len(order) % 2 == 1):
-            problems.append(f"chain {chain} of {len(order)} flops inverts end to end")
+                index = int(re.search(r"\[(\d+)\]", pin).group(1))
+                block_length = block_lengths[master_of[cell]].get(index)
+                if block_length is None or (cell, pin) in seen:
+                    problems.append(f"{cell}/{pin} has no recorded chain or is passed twice")
+                    break
+                seen.add((cell, pin))
+                order.append((cell, pin))
+                length += block_length
+                net = net_of.get((cell, f"scan_out[{index}]"))
+        if not end:
+            problems.append(f"chain {chain} does not reach scan_out[{chain}] after {length} flops")
+        elif inversions % 2:
+            problems.append(f"chain {chain} of {length} flops inverts end to end")
         traced[chain] = order
+        lengths[chain] = length
 
-    lengths = [len(order) for order in traced.values()]
-    report.check("chains", not problems, f"{count} chains of {lengths}; {problems[:5]}")
-    report.check("chain length", max(lengths) <= limit, f"longest {max(lengths)}, limit {limit}")
-    report.check("scan flops", seen == flops, f"{len(flops)} scan flops, {len(seen)} in chains, {len(flops - seen)} left out")
+    # Every block chain must be passed exactly once
+    expected_blocks = {(name, f"scan_in[{index}]") for name, master in master_of.items() if master in block_lengths
+                       for index in block_lengths[master]}
+    passed_blocks = {item for item in seen if isinstance(item, tuple)}
+    flop_seen = {item for item in seen if not isinstance(item, tuple)}
+
+    report.check("chains", not problems, f"{count} chains of {min(lengths.values())} to {max(lengths.values())} flops; {problems[:5]}")
+    report.check("chain length", max(lengths.values()) <= limit, f"longest {max(lengths.values())}, limit {limit}")
+    report.check("scan flops", flop_seen == flops and passed_blocks == expected_blocks,
+                 f"{len(flops)} scan flops, {len(flop_seen)} in chains, {len(flops - flop_seen)} left out; "
+                 f"{len(passed_blocks)} of {len(expected_blocks)} block chains passed")
     # Follow scan_en through the buffers and inverter pairs that repair added
     enable_nets = {}
     pending = [(net_of.get(("PIN", "scan_en")), 0)]
@@ -351,13 +432,20 @@ def check_chains(design, settings, chain_file, report):
             if pin == "A" and master.startswith(("BUF", "INV")):
                 pending.append((net_of.get((cell, "Y")), inverted ^ master.startswith("INV")))
     unenabled = [flop for flop in flops if enable_nets.get(net_of.get((flop, "SE"))) != 0]
-    report.check("scan enable", not unenabled, f"{len(enable_nets)} nets behind scan_en, {len(unenabled)} scan flops not on them")
+    unenabled += [name for name, master in master_of.items() if master in block_lengths
+                  and enable_nets.get(net_of.get((name, "scan_en"))) != 0]
+    fanout = max(len(loads_of[net]) - 1 for net in enable_nets) if enable_nets else 0
+    report.check("scan enable", len(enable_nets) > 1 and not unenabled,
+                 f"{len(enable_nets)} nets behind scan_en (largest fanout {fanout}), "
+                 f"{len(unenabled)} scan flops or blocks not on them")
 
     # No chain may leave a synchronizer stage for another flop
     # A flop whose output feeds only the D pin of one flop must have that flop as its chain successor.
     broken = []
     for order in traced.values():
         for position, flop in enumerate(order):
+            if isinstance(flop, tuple):
+                continue
             net = net_of.get((flop, "QN"))
             data_loads = [term for term in loads_of.get(net, []) if term[1] not in ("SI", "QN")]
             if len(data_loads) == 1 and data_loads[0][1] == "D" and data_loads[0][0] in flops:
@@ -367,19 +455,9 @@ def check_chains(design, settings, chain_file, report):
     report.check("direct links", not broken, f"{len(broken)} flop-to-flop links split by the chain order {broken[:3]}")
 
     # Compare with the stitching record
-    recorded = {}
-    current = None
-    if os.path.exists(chain_file):
-        for line in open(chain_file):
-            words = line.split()
-            if not words or words[0].startswith("#"):
-                continue
-            if words[0] == "chain":
-                current = int(re.search(r"\[(\d+)\]", words[1]).group(1))
-                recorded[current] = []
-            else:
-                recorded[current].append(clean(words[1]))
-    report.check("chain record", recorded == traced, f"{chain_file} {'matches' if recorded == traced else 'differs from'} the traced chains")
+    recorded, recorded_lengths = read_chain_record(chain_file) if os.path.exists(chain_file) else ({}, {})
+    same = recorded == traced and recorded_lengths == lengths
+    report.check("chain record", same, f"{chain_file} {'matches' if same else 'differs from'} the traced chains")
 
 
 if __name__ == "__main__":

@@ -21,4 +21,8 @@ gui::set_display_controls "Heat Maps/Placement Density" visible true
 
 # Name the area, because an offscreen window has no size of its own
 set die [[ord::get_db_block] getDieArea]
-save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 1600 $::env(FLOW_IMAGE)
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -width 1600 $::env(FLOW_IMAGE)
+
+# Save a README copy
+save_image -area $area -width 800 $::env(FLOW_SMALL_IMAGE)

@@ -2,9 +2,10 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set tile_chain_count [expr {8 * $tile_scan_chains}]
 
-proc center {inst} {
-    set box [$inst getBBox]
+proc center {object} {
+    set box [$object getBBox]
     list [$box xCenter] [$box yCenter]
 }
 
@@ -14,6 +15,24 @@ proc port_term {name} {
         error "scan stitch: no port $name"
     }
     return $bterm
+}
+
+proc port_net {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
 }
 
 # Find the port that drives a net, through buffers
@@ -34,6 +53,25 @@ proc driving_port {net} {
     return ""
 }
 
+# Remove buffers and nets left with no load
+proc prune {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} return
+            set driver [$iterm getInst]
+        }
+        set next "NULL"
+        if {$driver ne "NULL"} {
+            if {![string match BUF* [[$driver getMaster] getName]]} return
+            set next [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # Free a scan output from its tie cell
 proc free_output {bterm} {
     set old [$bterm getNet]
@@ -47,35 +85,6 @@ proc free_output {bterm} {
         odb::dbNet_destroy $old
     }
 }
-
-# Pass the tile chains through
-# The netlist already brings scan_in[6t+c] to tile t's scan_in[c], through buffers where placement added them.
-# Each tile's scan_out[c] now drives scan_out[6t+c] straight, so a tile chain has no top flop in it.
-set passes [open $::env(FLOW_OUT)/tile_chains.txt w]
-puts $passes "# Tile scan chains of [$block getName], written by the stitching step of the layout flow"
-puts $passes "# SCAN_IN TILE SCAN_OUT"
-for {set octant 0} {$octant < 8} {incr octant} {
-    set tile [$block findInst "u_tile$octant"]
-    for {set chain 0} {$chain < $tile_scan_chains} {incr chain} {
-        set index [expr {$tile_scan_chains * $octant + $chain}]
-        set tile_input [$tile findITerm "scan_in\[$chain\]"]
-        if {[driving_port [$tile_input getNet]] ne "scan_in\[$index\]"} {
-            error "scan stitch: scan_in\[$index\] does not reach u_tile$octant/scan_in\[$chain\]"
-        }
-        set tile_output [$tile findITerm "scan_out\[$chain\]"]
-        set net [$tile_output getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "tile_scan_out_$index"]
-            $tile_output connect $net
-        }
-        set output [port_term "scan_out\[$index\]"]
-        free_output $output
-        $output connect $net
-        puts $passes "scan_in\[$index\] u_tile$octant scan_out\[$index\]"
-    }
-}
-close $passes
-puts "scan stitch: [expr {8 * $tile_scan_chains}] tile chains passed through"
 
 # Find the top's scan flops and their clocks
 # Each flop's clock is traced back through clock gates and buffers to its clock port, so that no chain mixes the
@@ -107,7 +116,6 @@ foreach inst [$block getInsts] {
     dict lappend domains $clock $inst
     lappend flops $inst
 }
-set flop_count [llength $flops]
 
 # Keep flop-to-flop links together
 # Where a flop's output feeds only the D pin of the next flop (a synchronizer or a plain delay), the two stay
@@ -131,21 +139,10 @@ foreach inst $flops {
     dict set has_predecessor [$next getName] 1
 }
 
-# Share the chains out by clock
-# Each clock gets chains in proportion to its flops, at least one.
-set shares {}
+# Group each clock's flops into units
+set units {}
 dict for {clock members} $domains {
-    dict set shares $clock [expr {max(1, int(round($scan_chains * [llength $members] / double($flop_count))))}]
-}
-set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing [dict map {clock members} $domains {llength $members}]] 0]
-dict set shares $largest [expr {[dict get $shares $largest] + $scan_chains - [tcl::mathop::+ {*}[dict values $shares]]}]
-
-# Cut each clock's flops into stripes along the band
-# The units are cut by height into one stripe per chain. A chain runs east along the lower half of its stripe and
-# back west along the upper half, so it starts and ends at the west edge, where the scan pins are.
-set chains {}
-dict for {clock members} $domains {
-    set units {}
+    set list {}
     foreach inst $members {
         if {[dict exists $has_predecessor [$inst getName]]} continue
         set unit [list $inst]
@@ -156,21 +153,132 @@ dict for {clock members} $domains {
             set name [$next getName]
         }
         lassign [center $inst] x y
-        lappend units [list $x $y $unit]
+        lappend list [list $x $y $unit]
     }
-    set linked [expr {[llength $members] - [tcl::mathop::+ 0 {*}[lmap unit $units {llength [lindex $unit 2]}]]}]
+    set linked [expr {[llength $members] - [tcl::mathop::+ 0 {*}[lmap unit $list {llength [lindex $unit 2]}]]}]
     if {$linked != 0} {
         error "scan stitch: $linked flops of $clock sit in a loop of direct links or cross clocks"
     }
+    dict set units $clock $list
+}
+
+# Bin the single core flops by place
+# Joined chains take single flops only, so that each of their top sections has a known length and no
+# synchronizer is split from its next stage.
+set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
+set free {}
+foreach unit [dict get $units core_clk] {
+    lassign $unit x y members
+    if {[llength $members] != 1} continue
+    set inst [lindex $members 0]
+    dict lappend free "[expr {$x / $bin_size}],[expr {$y / $bin_size}]" [list $x $y $inst]
+}
+set taken {}
+
+# Take the free flop nearest a point
+proc take_nearest {x y} {
+    upvar #0 free free taken taken bin_size bin_size
+    set column [expr {$x / $bin_size}]
+    set row [expr {$y / $bin_size}]
+    set best ""
+    set best_distance 0
+    for {set ring 0} {$ring < 64} {incr ring} {
+        for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+            for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
+                if {max(abs($i - $column), abs($j - $row)) != $ring || ![dict exists $free "$i,$j"]} continue
+                foreach entry [dict get $free "$i,$j"] {
+                    lassign $entry fx fy inst
+                    if {[dict exists $taken [$inst getName]]} continue
+                    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $inst
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
+        # Stop once no unsearched bin can hold a nearer flop
+        if {$best ne "" && $best_distance <= $ring * $bin_size} break
+    }
+    if {$best eq ""} {
+        error "scan stitch: no free core flop left near $x $y"
+    }
+    dict set taken [$best getName] 1
+    return $best
+}
+
+# Pick top flops along the way to each tile chain and back
+# A joined chain leaves its west scan input through lead flops spaced along the line to the tile's scan input,
+# passes the tile chain, and returns west through flops spaced along the line to its scan output. No port then
+# reaches a tile across the band, and no hop crosses more than a column.
+if {$scan_lead_flops % 2} {
+    error "scan stitch: scan_lead_flops must be even, so that a tile chain shifts its scan input unchanged"
+}
+set joined {}
+for {set octant 0} {$octant < 8} {incr octant} {
+    set tile [$block findInst "u_tile$octant"]
+    for {set chain 0} {$chain < $tile_scan_chains} {incr chain} {
+        set index [expr {$tile_scan_chains * $octant + $chain}]
+        set tile_input [$tile findITerm "scan_in\[$chain\]"]
+        if {[driving_port [$tile_input getNet]] ne "scan_in\[$index\]"} {
+            error "scan stitch: scan_in\[$index\] does not reach u_tile$octant/scan_in\[$chain\]"
+        }
+        lassign [center [port_term "scan_in\[$index\]"]] x0 y0
+        lassign [center $tile_input] x1 y1
+        set lead {}
+        for {set step 1} {$step <= $scan_lead_flops} {incr step} {
+            set share [expr {double($step) / ($scan_lead_flops + 1)}]
+            lappend lead [take_nearest [expr {int($x0 + ($x1 - $x0) * $share)}] [expr {int($y0 + ($y1 - $y0) * $share)}]]
+        }
+        lassign [center [$tile findITerm "scan_out\[$chain\]"]] x0 y0
+        lassign [center [port_term "scan_out\[$index\]"]] x1 y1
+        set return {}
+        for {set step 1} {$step <= $scan_return_flops} {incr step} {
+            set share [expr {double($step) / ($scan_return_flops + 1)}]
+            lappend return [take_nearest [expr {int($x0 + ($x1 - $x0) * $share)}] [expr {int($y0 + ($y1 - $y0) * $share)}]]
+        }
+        lappend joined [list $index $tile $chain $lead $return]
+    }
+}
+
+# Share the other chains out by clock
+# Each clock gets chains in proportion to its flops left over, at least one.
+set top_chain_count [expr {$scan_chains - $tile_chain_count}]
+set left {}
+set sizes {}
+set shares {}
+dict for {clock list} $units {
+    set kept {}
+    foreach unit $list {
+        set members [lindex $unit 2]
+        if {[llength $members] == 1 && [dict exists $taken [[lindex $members 0] getName]]} continue
+        lappend kept $unit
+    }
+    dict set left $clock $kept
+    dict set sizes $clock [tcl::mathop::+ 0 {*}[lmap unit $kept {llength [lindex $unit 2]}]]
+}
+set left_count [tcl::mathop::+ {*}[dict values $sizes]]
+dict for {clock size} $sizes {
+    dict set shares $clock [expr {max(1, int(round($top_chain_count * $size / double($left_count))))}]
+}
+set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $sizes] 0]
+dict set shares $largest [expr {[dict get $shares $largest] + $top_chain_count - [tcl::mathop::+ {*}[dict values $shares]]}]
+
+# Cut each clock's other flops into stripes along the band
+# The units are cut by height into one stripe per chain. A chain runs east along the lower half of its stripe and
+# back west along the upper half, so it starts and ends at the west edge, where the scan pins are.
+set chains {}
+dict for {clock list} $left {
     set count [dict get $shares $clock]
-    set units [lsort -integer -index 1 $units]
+    set size [dict get $sizes $clock]
+    set list [lsort -integer -index 1 $list]
     set stripes {}
     set stripe {}
     set filled 0
-    foreach unit $units {
+    foreach unit $list {
         lappend stripe $unit
         incr filled [llength [lindex $unit 2]]
-        if {$filled >= [llength $members] * ([llength $stripes] + 1) / $count && [llength $stripes] < $count - 1} {
+        if {$filled >= $size * ([llength $stripes] + 1) / $count && [llength $stripes] < $count - 1} {
             lappend stripes $stripe
             set stripe {}
         }
@@ -188,43 +296,29 @@ dict for {clock members} $domains {
         foreach unit [concat [lsort -integer -index 0 $east] [lsort -integer -decreasing -index 0 $west]] {
             lappend chain {*}[lindex $unit 2]
         }
-        if {[llength $chain] > $scan_chain_limit} {
-            error "scan stitch: a chain of [llength $chain] flops on $clock exceeds $scan_chain_limit"
-        }
         lappend chains [list $clock $chain]
     }
 }
 
-# Stitch each chain
-# SDFH has only QN and loads the inverse of SI, so the register of the k-th flop holds the scan input bit itself
-# where k is even and its inverse where k is odd. A chain of odd length gets an inverter ahead of its scan output,
-# so that every scan output repeats its scan input.
-set inverter_master [$db findMaster INVx2_ASAP7_75t_R]
-set report [open $::env(FLOW_OUT)/scan_chains.txt w]
-puts $report "# Scan chains of [$block getName], written by the stitching step of the layout flow"
-puts $report "# chain SCAN_IN SCAN_OUT LENGTH INVERTER, then one line a flop: POSITION INSTANCE REGISTER_POLARITY"
-set index $scan_first_chain
-foreach entry $chains {
-    lassign $entry clock chain
-    set input [port_term "scan_in\[$index\]"]
-    set output [port_term "scan_out\[$index\]"]
-    set net [$input getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block [$input getName]]
-        $input connect $net
-    }
-    foreach inst $chain {
+# Hook a row of flops onto a net
+# Returns the net after the last flop.
+proc hook {net flops} {
+    foreach inst $flops {
         [$inst findITerm SI] connect $net
-        set net [[$inst findITerm QN] getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "scan_link_[$inst getName]"]
-            [$inst findITerm QN] connect $net
-        }
+        set net [output_net [$inst findITerm QN] "scan_link_[$inst getName]"]
     }
+    return $net
+}
+
+# Drive a scan output, through an inverter where the flops before it invert
+# SDFH has only QN and loads the inverse of SI, so the register of the k-th top flop holds the scan input bit
+# itself where k is even and its inverse where k is odd. A chain with an odd count of top flops gets an inverter
+# ahead of its scan output, so that every scan output repeats its scan input. A tile chain already does.
+set inverter_master [$db findMaster INVx2_ASAP7_75t_R]
+proc finish {net output inverted last} {
+    upvar #0 block block inverter_master inverter_master
     free_output $output
-    set inverted [expr {[llength $chain] % 2}]
     if {$inverted} {
-        set last [lindex $chain end]
         set inverter [odb::dbInst_create $block $inverter_master "scan_out_inverter_[$output getName]"]
         $inverter setLocation {*}[center $last]
         $inverter setPlacementStatus PLACED
@@ -233,18 +327,86 @@ foreach entry $chains {
         [$inverter findITerm Y] connect $net
     }
     $output connect $net
+}
+
+proc record_flops {report flops start top_start} {
+    set position $start
+    set count $top_start
+    foreach inst $flops {
+        puts $report "  $position [$inst getName] [expr {$count % 2 ? {inverted} : {true}}]"
+        incr position
+        incr count
+    }
+}
+
+set tile_lengths {}
+if {[info exists ::env(TILE_CHAINS)]} {
+    set file [open $::env(TILE_CHAINS)]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^chain scan_in\[(\d+)\] \S+ (\d+)} $line -> chain length]} {
+            dict set tile_lengths $chain $length
+        }
+    }
+    close $file
+}
+
+set report [open $::env(FLOW_OUT)/scan_chains.txt w]
+puts $report "# Scan chains of [$block getName], written by the stitching step of the layout flow"
+puts $report "# chain SCAN_IN SCAN_OUT LENGTH INVERTER, then one line a flop: POSITION INSTANCE REGISTER_POLARITY,"
+puts $report "# or for a tile chain: POSITION INSTANCE TILE_SCAN_IN TILE_SCAN_OUT TILE_LENGTH"
+
+# Stitch the joined chains
+foreach entry $joined {
+    lassign $entry index tile chain lead return
+    set input [port_term "scan_in\[$index\]"]
+    set output [port_term "scan_out\[$index\]"]
+    set tile_input [$tile findITerm "scan_in\[$chain\]"]
+    set old [$tile_input getNet]
+    $tile_input disconnect
+    prune $old
+
+    set net [hook [port_net $input] $lead]
+    $tile_input connect $net
+    set net [output_net [$tile findITerm "scan_out\[$chain\]"] "tile_scan_out_$index"]
+    set net [hook $net $return]
+    set inverted [expr {[llength $return] % 2}]
+    finish $net $output $inverted [lindex $return end]
+
+    if {![dict exists $tile_lengths $chain]} {
+        error "scan stitch: no length for tile chain $chain (TILE_CHAINS)"
+    }
+    set tile_length [dict get $tile_lengths $chain]
+    set length [expr {[llength $lead] + $tile_length + [llength $return]}]
+    if {$length > $scan_chain_limit} {
+        error "scan stitch: chain $index of $length flops exceeds $scan_chain_limit"
+    }
+    puts $report "chain [$input getName] [$output getName] $length $inverted"
+    record_flops $report $lead 0 0
+    puts $report "  [llength $lead] [$tile getName] scan_in\[$chain\] scan_out\[$chain\] $tile_length"
+    record_flops $report $return [expr {[llength $lead] + $tile_length}] [llength $lead]
+    puts "scan stitch: [$input getName] to [$output getName] on core_clk, [llength $lead] + [$tile getName] chain $chain ($tile_length) + [llength $return] flops[expr {$inverted ? {, end inverter} : {}}]"
+}
+
+# Stitch the top's own chains
+set index $tile_chain_count
+foreach entry $chains {
+    lassign $entry clock chain
+    if {[llength $chain] > $scan_chain_limit} {
+        error "scan stitch: a chain of [llength $chain] flops on $clock exceeds $scan_chain_limit"
+    }
+    set input [port_term "scan_in\[$index\]"]
+    set output [port_term "scan_out\[$index\]"]
+    set net [hook [port_net $input] $chain]
+    set inverted [expr {[llength $chain] % 2}]
+    finish $net $output $inverted [lindex $chain end]
 
     puts $report "chain [$input getName] [$output getName] [llength $chain] $inverted"
-    set position 0
-    foreach inst $chain {
-        puts $report "  $position [$inst getName] [expr {$position % 2 ? {inverted} : {true}}]"
-        incr position
-    }
+    record_flops $report $chain 0 0
     puts "scan stitch: [$input getName] to [$output getName] on $clock, [llength $chain] flops[expr {$inverted ? {, end inverter} : {}}]"
     incr index
 }
 close $report
-if {$index != $scan_first_chain + $scan_chains} {
-    error "scan stitch: [expr {$index - $scan_first_chain}] top chains made, $scan_chains expected"
+if {$index != $scan_chains} {
+    error "scan stitch: [expr {$index - $tile_chain_count}] top chains made, $top_chain_count expected"
 }
 global_connect

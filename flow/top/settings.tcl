@@ -21,11 +21,13 @@ set pin_channel 12.0
 set back_gap 1.08
 set east_gap 2.0
 set macro_count 22
-set macro_orientations {R0 MY MX}
+set macro_orientations {fakeram* R0|MY ttp_tile R0|MX}
 
 # Utilization of the band's rows
+# The band has no lower bound. Placed cells stay under the routed figure less the growth that the tree and repair bring.
 set routed_utilization 0.58
 set synthesis_growth 1.25
+set utilization_rule upper
 
 # Pins
 set pin_sides {hit_o[0-3]_code* bottom hit_valid bottom hit_layer* bottom hit_bin* bottom hit_o[4-7]_code* top hodo_* right accept_* right dec_* right * left}
@@ -42,9 +44,12 @@ set max_routing_layer M7
 
 # Scan
 set tile_scan_chains 6
-set scan_first_chain 48
-set scan_chains 16
+set scan_chains 64
 set scan_chain_limit 600
+# Top flops on the way to each tile chain and on the way back
+# Eight on each side space the hops about 40 um apart on the way to column 3 and keep joined chains at 560 flops.
+set scan_lead_flops 8
+set scan_return_flops 8
 
 # Placement
 set placement_density 0.75
