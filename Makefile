@@ -120,3 +120,10 @@ check-floorplan-faults: $(BUILD)/ttp_tile/place/placed.def
 test:
 	bash scripts/test.sh
 .PHONY: test
+
+# Vt mix of each placed level against the specification's shares
+tile-vt: $(BUILD)/ttp_tile/place/placed.def
+	@$(PYTHON) scripts/vt_mix.py $< --level ttp_tile --max-slvt 25 --min-rvt 35
+top-vt: $(BUILD)/ttp_top/place/placed.def
+	@$(PYTHON) scripts/vt_mix.py $< --level ttp_top --max-slvt 25 --min-rvt 35
+.PHONY: tile-vt top-vt

@@ -47,18 +47,21 @@ step model python3 model/test_model.py
 step vectors vectors_current
 
 # Function at both levels
-step top_function signoff_step "$out/top_function.signoff" run signoff/ttp_top.toml --only lock,design,bench,mutants --out "$out/top_function"
-step tile_function signoff_step "$out/tile_function.signoff" run signoff/ttp_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
+step top_function signoff_step "$out/top_function.signoff" run signoff/ttp_top.toml --only lock,design,bench,mutants -j 8 --out "$out/top_function"
+step tile_function signoff_step "$out/tile_function.signoff" run signoff/ttp_tile.toml --only lock,design,bench,mutants -j 8 --out "$out/tile_function"
 
 # Tile flow through placement, its equivalence and its floorplan targets
 step tile_place make tile-place
 step tile_equiv make tile-equiv
 step tile_floorplan make tile-check
+step tile_vt make tile-vt
 step tile_early signoff_step "$out/tile_early.signoff" run signoff/ttp_tile.toml --early build/flow/ttp_tile/place/placed.def --out "$out/tile_early"
 
-# Top constraints on its synthesized netlist
-step top_synth make top-synth
-step top_early signoff_step "$out/top_early.signoff" run signoff/ttp_top.toml --early build/flow/ttp_top/synth/ttp_top.v --out "$out/top_early"
+# Top flow through placement with the tiles as blocks
+step top_place make top-place
+step top_floorplan make top-check
+step top_vt make top-vt
+step top_early signoff_step "$out/top_early.signoff" run signoff/ttp_top.toml --early build/flow/ttp_top/place/placed.def --out "$out/top_early"
 
 if [ "$failed" -gt 0 ]; then
     echo "missed: ${missed[*]}"
