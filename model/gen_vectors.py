@@ -326,7 +326,8 @@ def framing():
     number += 1
     cycle = s.bin(cycle, number, 0.12)
     number += 1
-    cycle = s.bin(cycle, number, 0.12, layers=range(8))
+    # Four idle cycles keep bin 315 clear of a full queue for every pass start in the latitude.
+    cycle = s.bin(cycle, number, 0.12, layers=range(8)) + 4
     number += 1
     cycle = s.bin(cycle, number, 0.12, layers=range(8, 16))
     number += 1
@@ -352,7 +353,7 @@ def framing():
     cycle = s.bin(cycle, number, 0.0, layers=[15]) + 60
     number += 1
 
-    # Seven empty bins with one number close back to back, so the queue must drop exactly four
+    # Seven empty bins with one number close back to back, so the queue must drop exactly five
     # whichever cycle the RTL starts a pass in. No word is sent for them, so all seven score alike.
     burst = number
     for _ in range(7):
@@ -559,9 +560,9 @@ def incomplete_bin():
     number = 1200
     closes = {}
 
-    def place(layers=range(16), occupancy=0.2, idle=0):
+    def place(layers=range(16), occupancy=0.2, idle=0, gaps=()):
         nonlocal cycle, number
-        cycle = s.bin(cycle, number, occupancy, layers=layers)
+        cycle = s.bin(cycle, number, occupancy, layers=layers, gaps=gaps)
         closes[number] = cycle - 1
         cycle += idle
         number += 1
@@ -576,7 +577,8 @@ def incomplete_bin():
     for _ in range(26):
         place()
     place(range(7), idle=24)
-    place(list(range(3, 8)) + list(range(6, 16)), idle=24)
+    # Six idle cycles after layer 7 keep the third close clear of a full queue for every pass start.
+    place(list(range(3, 8)) + list(range(6, 16)), idle=24, gaps={7: 6})
     place()
     second = number - 1
     for _ in range(28):

@@ -189,6 +189,17 @@ def test_live_latency():
         check("table write at C=%d, used from capture C+3" % write, decisions[0]["x"][0], expected)
 
 
+def test_queue_release():
+    def kept(loads, delay=1):
+        model = tm.Model()
+        model.passes = [{"load": load} for load in loads]
+        return len(model.queue(delay, True))
+
+    check("seven back-to-back bins keep two", kept(range(100, 107)), 2)
+    check("head released 14 edges after the pass start", kept([100, 108, 115]), 3)
+    check("third bin one edge before the release", kept([100, 108, 114]), 2)
+
+
 def test_bad_input_fails():
     tile = [[None] * tm.TABLE_ENTRIES]
     try:
@@ -204,7 +215,7 @@ def test_bad_input_fails():
 
 
 for test in (test_single_hit, test_edge_exchange, test_saturation, test_perceptron, test_window_rollover,
-             test_framing_error, test_accept_age, test_live_latency, test_bad_input_fails):
+             test_framing_error, test_accept_age, test_live_latency, test_queue_release, test_bad_input_fails):
     print("-- " + test.__name__, flush=True)
     test()
 

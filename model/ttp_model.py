@@ -38,6 +38,7 @@ HODO_BUFFER = 4
 HODO_REACH = 4
 QUEUE_DEPTH = 2
 PASS_SPACING = 16
+HEAD_RELEASE = 14
 PACKET_BEATS = 386
 BEATS_PER_LAYER = 3
 COUNTER_MAX = 0xFFFF
@@ -691,6 +692,8 @@ class Model:
         return decisions
 
     def queue(self, delay, pop_first):
+        # The head entry holds the inputs of its pass, so it leaves the queue at the edge after the
+        # pass has read its 13th row (HEAD_RELEASE edges after the start), not when the pass starts.
         held = []
         kept = []
         last_start = None
@@ -698,19 +701,21 @@ class Model:
         cycle = loads[0][0] if loads else 0
         position = 0
         while position < len(loads) or held:
-            def start_pass():
-                nonlocal last_start
-                if held and cycle >= held[0][0] + delay and (last_start is None or cycle >= last_start + PASS_SPACING):
-                    kept.append(held.pop(0)[1])
-                    last_start = cycle
+            def release():
+                if held and held[0][2] is not None and cycle >= held[0][2] + HEAD_RELEASE:
+                    held.pop(0)
             if pop_first:
-                start_pass()
+                release()
             while position < len(loads) and loads[position][0] == cycle:
                 if len(held) < QUEUE_DEPTH:
-                    held.append(loads[position])
+                    held.append([loads[position][0], loads[position][1], None])
                 position += 1
             if not pop_first:
-                start_pass()
+                release()
+            if held and held[0][2] is None and cycle >= held[0][0] + delay and (last_start is None or cycle >= last_start + PASS_SPACING):
+                held[0][2] = cycle
+                kept.append(held[0][1])
+                last_start = cycle
             cycle += 1
         return kept
 

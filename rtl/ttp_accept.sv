@@ -27,9 +27,13 @@ module ttp_accept (
   logic [4:0] window_slot [8];
   logic [7:0] present;
   logic [7:0] partial;
-  logic busy;
-  logic complete;
-  logic fresh;
+  logic check_request;
+  logic [15:0] check_bin;
+  logic check_busy;
+  logic [7:0] check_present;
+  logic [7:0] check_partial;
+  logic check_fresh;
+  logic [15:0] sequence_count;
 
   // register the port
   always_ff @(posedge core_clk) begin
@@ -52,24 +56,39 @@ module ttp_accept (
     end
   end
 
-  // A take still in flight to the reader counts as busy, because the reader
-  // raises its own busy one edge later.
-  assign busy = readout_busy || take;
-  assign complete = &present;
-  assign fresh = slot_fresh[request_bin[4:0]];
-
-  // first failing check counts
+  // register the lookups
+  // Every check reads the slot table in the cycle after the accept is sampled, so
+  // the age limit stays at 64 edges, and only the decision waits for the next
+  // stage. A take in this cycle counts as busy, because the reader raises its own
+  // busy one edge later.
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      take <= 1'b0;
+      check_request <= 1'b0;
+    end else begin
+      check_request <= request;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    check_bin <= request_bin;
+    check_busy <= readout_busy || take;
+    check_present <= present;
+    check_partial <= partial;
+    check_fresh <= slot_fresh[request_bin[4:0]];
+  end
+
+  // decide, first failing check counts
+  assign take = check_request && !check_busy && (&check_present) && check_fresh;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
       ev_accept_busy <= 1'b0;
       ev_accept_incomplete <= 1'b0;
       ev_accept_late <= 1'b0;
     end else begin
-      take <= request && !busy && complete && fresh;
-      ev_accept_busy <= request && busy;
-      ev_accept_incomplete <= request && !busy && !complete;
-      ev_accept_late <= request && !busy && complete && !fresh;
+      ev_accept_busy <= check_request && check_busy;
+      ev_accept_incomplete <= check_request && !check_busy && !(&check_present);
+      ev_accept_late <= check_request && !check_busy && (&check_present) && !check_fresh;
     end
   end
 
@@ -78,14 +97,14 @@ module ttp_accept (
   // packet fields
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      take_bin <= '0;
-      take_incomplete <= '0;
-      take_sequence <= '0;
-    end else if (request && !busy && complete && fresh) begin
-      take_bin <= request_bin;
-      take_incomplete <= partial;
-      take_sequence <= take_sequence + 16'd1;
+      sequence_count <= '0;
+    end else if (take) begin
+      sequence_count <= sequence_count + 16'd1;
     end
   end
+
+  assign take_bin = check_bin;
+  assign take_incomplete = check_partial;
+  assign take_sequence = sequence_count + 16'd1;
 
 endmodule

@@ -16,7 +16,8 @@ module ttp_classifier
   input  logic [63:0] hodo_word,
   input  logic run,
   input  logic [2:0] bank,
-  input  logic [3:0] shift_in,
+  input  logic shift_in_load,
+  input  logic [3:0] shift_in_value,
   input  logic [4:0] shift_hid,
   input  logic [4:0] shift_out,
   input  logic [15:0] threshold,
@@ -39,10 +40,10 @@ module ttp_classifier
 
   logic collect_valid;
   logic [15:0] collect_bin;
+  logic [15:0] ahead_bin;
   logic collect_run;
   logic [OCTANTS*SUBSECTORS*WINDOW_W-1:0] collect_window;
-  logic hodo_hit;
-  logic [63:0] hodo_gate_word;
+  logic [31:0] hodo_pass;
   logic gate_valid;
   logic [15:0] gate_bin;
   logic gate_run;
@@ -75,6 +76,7 @@ module ttp_classifier
     .sum_window(sum_window),
     .collect_valid(collect_valid),
     .collect_bin(collect_bin),
+    .ahead_bin(ahead_bin),
     .collect_run(collect_run),
     .collect_window(collect_window)
   );
@@ -89,8 +91,8 @@ module ttp_classifier
     .hodo_word(hodo_word),
     .lookup_valid(collect_valid),
     .lookup_bin(collect_bin),
-    .lookup_hit(hodo_hit),
-    .lookup_word(hodo_gate_word),
+    .ahead_bin(ahead_bin),
+    .lookup_pass(hodo_pass),
     .ev_hodo_missing(ev_hodo_missing),
     .ev_hodo_dropped(ev_hodo_dropped)
   );
@@ -104,8 +106,7 @@ module ttp_classifier
     .collect_bin(collect_bin),
     .collect_run(collect_run),
     .collect_window(collect_window),
-    .hodo_hit(hodo_hit),
-    .hodo_word(hodo_gate_word),
+    .hodo_pass(hodo_pass),
     .gate_valid(gate_valid),
     .gate_bin(gate_bin),
     .gate_run(gate_run),
@@ -121,7 +122,8 @@ module ttp_classifier
     .gate_bin(gate_bin),
     .gate_run(gate_run),
     .gate_sums(gate_sums),
-    .shift_in(shift_in),
+    .shift_in_load(shift_in_load),
+    .shift_in_value(shift_in_value),
     .bank(bank),
     .shift_hid(shift_hid),
     .shift_out(shift_out),

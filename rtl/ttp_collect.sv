@@ -13,6 +13,7 @@ module ttp_collect
   input  logic [OCTANTS*SUBSECTORS*WINDOW_W-1:0] sum_window,
   output logic collect_valid,
   output logic [15:0] collect_bin,
+  output logic [15:0] ahead_bin,
   output logic collect_run,
   output logic [OCTANTS*SUBSECTORS*WINDOW_W-1:0] collect_window
 );
@@ -52,6 +53,8 @@ module ttp_collect
       collect_valid <= delay_valid[CLOSE_DELAY-1];
     end
   end
+
+  assign ahead_bin = delay_bin[CLOSE_DELAY-1];
 
   always_ff @(posedge clk) begin
     collect_bin <= delay_bin[CLOSE_DELAY-1];

@@ -21,7 +21,8 @@ module ttp_config
 
   output logic run,
   output logic [2:0] bank,
-  output logic [3:0] shift_in,
+  output logic shift_in_load,
+  output logic [3:0] shift_in_value,
   output logic [4:0] shift_hid,
   output logic [4:0] shift_out,
   output logic [15:0] threshold,
@@ -88,6 +89,7 @@ module ttp_config
   logic [2:0] wait_count;
   logic settings_write;
   logic settings_clk;
+  logic [3:0] shift_in;
   logic [COUNTERS-1:0] events;
   logic [COUNTERS*16-1:0] counts;
   logic staging_write;
@@ -145,6 +147,10 @@ module ttp_config
     .test_enable(scan_en),
     .gated_clk(settings_clk)
   );
+
+  // The classifier keeps its own copies of SHIFT_IN and loads them from the same write.
+  assign shift_in_load = settings_write && (control_index == 3'd1) && req_wstrb[0];
+  assign shift_in_value = req_wdata[3:0];
 
   always_ff @(posedge settings_clk) begin
     if (rst) begin

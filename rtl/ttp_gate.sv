@@ -10,8 +10,7 @@ module ttp_gate
   input  logic [15:0] collect_bin,
   input  logic collect_run,
   input  logic [OCTANTS*SUBSECTORS*WINDOW_W-1:0] collect_window,
-  input  logic hodo_hit,
-  input  logic [63:0] hodo_word,
+  input  logic [OCTANTS*SUBSECTORS-1:0] hodo_pass,
   output logic gate_valid,
   output logic [15:0] gate_bin,
   output logic gate_run,
@@ -24,12 +23,9 @@ module ttp_gate
   logic signed [WINDOW_W-1:0] gated [SUBS];
   logic sums_clk;
 
-  // gate each sub-sector by its two segments
+  // gate each sub-sector
   for (genvar k = 0; k < SUBS; k++) begin : g_sub
-    logic pass;
-
-    assign pass = hodo_hit && (hodo_word[2*k] || hodo_word[2*k+1]);
-    assign gated[k] = pass ? collect_window[k*WINDOW_W +: WINDOW_W] : '0;
+    assign gated[k] = hodo_pass[k] ? collect_window[k*WINDOW_W +: WINDOW_W] : '0;
   end
 
   // register the sector sums

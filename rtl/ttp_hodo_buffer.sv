@@ -9,8 +9,8 @@ module ttp_hodo_buffer (
   input  logic [63:0] hodo_word,
   input  logic lookup_valid,
   input  logic [15:0] lookup_bin,
-  output logic lookup_hit,
-  output logic [63:0] lookup_word,
+  input  logic [15:0] ahead_bin,
+  output logic [31:0] lookup_pass,
   output logic ev_hodo_missing,
   output logic ev_hodo_dropped
 );
@@ -21,6 +21,7 @@ module ttp_hodo_buffer (
   logic word_valid;
   logic [15:0] word_bin;
   logic [63:0] word;
+  logic lookup_hit;
   logic gated_any;
   logic [15:0] gated_bin;
   logic [15:0] last_bin;
@@ -28,9 +29,14 @@ module ttp_hodo_buffer (
   logic in_reach;
   logic store;
   logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_write;
+  logic [ENTRIES-1:0] entry_retire;
   logic [15:0] entry_tag [ENTRIES];
   logic [63:0] entry_word [ENTRIES];
-  logic [ENTRIES-1:0] entry_write;
+  logic ahead_write;
+  logic ahead_kept;
+  logic ahead_hit;
+  logic [63:0] ahead_word;
 
   // hodoscope input register
   always_ff @(posedge clk) begin
@@ -46,9 +52,24 @@ module ttp_hodo_buffer (
     word <= hodo_word;
   end
 
-  // look up the bin being gated
-  assign lookup_hit = entry_valid[lookup_bin[1:0]] && (entry_tag[lookup_bin[1:0]] == lookup_bin);
-  assign lookup_word = entry_word[lookup_bin[1:0]];
+  // look up the bin being gated, one cycle ahead
+  // The lookup takes the entries as they will be after this edge, so a word stored
+  // at the edge that loads the collection register still gates its bin, and the
+  // gate stage starts from registers. The stored entry and the arriving word are
+  // compared in parallel, and the reach check only picks one of them.
+  assign ahead_write = store && (word_bin[1:0] == ahead_bin[1:0]);
+  assign ahead_kept = entry_valid[ahead_bin[1:0]] && !entry_retire[ahead_bin[1:0]] && (entry_tag[ahead_bin[1:0]] == ahead_bin);
+
+  assign ahead_hit = ahead_write ? (word_bin == ahead_bin) : ahead_kept;
+  assign ahead_word = ahead_write ? word : entry_word[ahead_bin[1:0]];
+
+  // register the sub-sector gates
+  always_ff @(posedge clk) begin
+    lookup_hit <= ahead_hit;
+    for (int k = 0; k < 32; k++) begin
+      lookup_pass[k] <= ahead_hit && (ahead_word[2*k] || ahead_word[2*k+1]);
+    end
+  end
 
   // remember the last gated bin
   always_ff @(posedge clk) begin
@@ -80,12 +101,14 @@ module ttp_hodo_buffer (
 
     assign entry_write[e] = store && (word_bin[1:0] == 2'(e));
 
+    assign entry_retire[e] = lookup_valid && lookup_hit && (lookup_bin[1:0] == 2'(e));
+
     always_ff @(posedge clk) begin
       if (rst) begin
         entry_valid[e] <= 1'b0;
       end else if (entry_write[e]) begin
         entry_valid[e] <= 1'b1;
-      end else if (lookup_valid && lookup_hit && (lookup_bin[1:0] == 2'(e))) begin
+      end else if (entry_retire[e]) begin
         entry_valid[e] <= 1'b0;
       end
     end

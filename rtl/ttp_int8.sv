@@ -8,7 +8,8 @@ module ttp_int8 (
   input  logic [15:0] gate_bin,
   input  logic gate_run,
   input  logic [16*16-1:0] gate_sums,
-  input  logic [3:0] shift_in,
+  input  logic shift_in_load,
+  input  logic [3:0] shift_in_value,
   input  logic [2:0] bank,
   input  logic [4:0] shift_hid,
   input  logic [4:0] shift_out,
@@ -26,9 +27,12 @@ module ttp_int8 (
 );
 
   localparam int SECTORS = 16;
+  localparam int SHIFT_COPIES = 8;
   localparam int ENTRY_W = SECTORS * 8 + 3 + 5 + 5 + 16 + 16 + 1;
 
   logic [SECTORS*8-1:0] x;
+  logic [3:0] shift_in [SHIFT_COPIES];
+  logic shift_clk;
   logic [ENTRY_W-1:0] incoming;
   logic [ENTRY_W-1:0] head;
   logic [ENTRY_W-1:0] tail;
@@ -38,11 +42,31 @@ module ttp_int8 (
   logic head_clk;
   logic tail_clk;
 
+  // keep local copies of SHIFT_IN
+  // One register would drive over 200 loads across the converters, so each pair
+  // of sectors has its own copy, written and reset together with SHIFT_IN.
+  ttp_clock_gate u_shift_gate (
+    .clk(clk),
+    .enable(shift_in_load || rst),
+    .test_enable(scan_en),
+    .gated_clk(shift_clk)
+  );
+
+  for (genvar c = 0; c < SHIFT_COPIES; c++) begin : g_shift_copy
+    always_ff @(posedge shift_clk) begin
+      if (rst) begin
+        shift_in[c] <= '0;
+      end else begin
+        shift_in[c] <= shift_in_value;
+      end
+    end
+  end
+
   // shift and saturate each sector sum
   for (genvar j = 0; j < SECTORS; j++) begin : g_convert
     logic signed [15:0] shifted;
 
-    assign shifted = signed'(gate_sums[j*16 +: 16]) >>> shift_in;
+    assign shifted = signed'(gate_sums[j*16 +: 16]) >>> shift_in[j / (SECTORS / SHIFT_COPIES)];
     assign x[j*8 +: 8] = (shifted > 16'sd127) ? 8'sd127 : (shifted < -16'sd128) ? -8'sd128 : shifted[7:0];
   end
 

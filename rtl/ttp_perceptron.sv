@@ -37,6 +37,11 @@ module ttp_perceptron (
   logic [3:0] pass_cycle;
   logic pass_start;
   logic pass_read;
+  logic port_req;
+  logic port_we;
+  logic [6:0] port_addr;
+  logic [127:0] port_wdata;
+  logic port_clk;
   logic axi_busy;
   logic axi_go;
   logic macro_ce;
@@ -54,7 +59,9 @@ module ttp_perceptron (
   logic row_clk;
   logic read_clk;
   logic settings_clk;
+  logic output_next;
   logic output_go;
+  logic [7:0] operand [INPUTS];
   logic product_hidden;
   logic product_load;
   logic product_valid;
@@ -79,7 +86,7 @@ module ttp_perceptron (
   logic [6:0] hidden_next;
   logic hidden_write;
   logic hidden_clk;
-  logic [6:0] hidden [HIDDEN];
+  logic [6:0] hidden [HIDDEN-1];
 
   // sequence the passes
   // A pass reads rows 0 to 12 in its first 13 cycles and leaves the other
@@ -103,30 +110,56 @@ module ttp_perceptron (
   // release the queue after the last hidden row
   assign head_pop = pass_active && (pass_cycle == 4'(HIDDEN + 1));
 
+  // register the weight port next to the macros
+  // The configuration registers sit at the west end, so the request, address and
+  // row cross the band in a cycle of their own.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_req <= 1'b0;
+    end else begin
+      port_req <= wt_req;
+    end
+  end
+
+  ttp_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(wt_req),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_we <= wt_we;
+    port_addr <= wt_addr;
+    port_wdata <= wt_wdata;
+  end
+
   // serve weight accesses in free cycles
-  assign axi_go = wt_req && !axi_busy && !pass_read && !rst;
+  // The registered request falls two edges after wt_done, so an access stays
+  // busy until then and is never served twice.
+  assign axi_go = port_req && !axi_busy && !pass_read && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       axi_busy <= 1'b0;
     end else if (axi_go) begin
       axi_busy <= 1'b1;
-    end else if (wt_done) begin
+    end else if (!port_req) begin
       axi_busy <= 1'b0;
     end
   end
 
   // drive the weight macros
   assign macro_ce = pass_read || axi_go;
-  assign macro_we = axi_go && wt_we;
-  assign macro_addr = pass_read ? {head_bank, pass_cycle} : wt_addr;
+  assign macro_we = axi_go && port_we;
+  assign macro_addr = pass_read ? {head_bank, pass_cycle} : port_addr;
 
   ttp_sram_128x64 u_weights_a (
     .clk(clk),
     .ce(macro_ce),
     .we(macro_we),
     .addr(macro_addr),
-    .wdata(wt_wdata[63:0]),
+    .wdata(port_wdata[63:0]),
     .rdata(rdata_a)
   );
 
@@ -135,7 +168,7 @@ module ttp_perceptron (
     .ce(macro_ce),
     .we(macro_we),
     .addr(macro_addr),
-    .wdata(wt_wdata[127:64]),
+    .wdata(port_wdata[127:64]),
     .rdata(rdata_b)
   );
 
@@ -156,7 +189,7 @@ module ttp_perceptron (
 
   always_ff @(posedge clk) begin
     read_row <= pass_cycle;
-    read_axi_we <= wt_we;
+    read_axi_we <= port_we;
     row_index <= read_row;
   end
 
@@ -200,7 +233,29 @@ module ttp_perceptron (
     result_run <= head_run;
   end
 
-  // multiply a hidden row by x or the output row by h
+  // load the multiplier operands
+  // The operands are registered one cycle ahead, so the multipliers see no select.
+  // In the cycle in which the last hidden unit is written, they take the hidden
+  // units (the last one straight from the ReLU stage), and in every other cycle x.
+  assign output_next = hidden_write && (sum_row == 4'(HIDDEN - 1));
+
+  for (genvar j = 0; j < INPUTS; j++) begin : g_operand
+    if (j < HIDDEN - 1) begin : g_stored
+      always_ff @(posedge clk) begin
+        operand[j] <= output_next ? {1'b0, hidden[j]} : head_x[j*8 +: 8];
+      end
+    end else if (j == HIDDEN - 1) begin : g_last
+      always_ff @(posedge clk) begin
+        operand[j] <= output_next ? {1'b0, hidden_next} : head_x[j*8 +: 8];
+      end
+    end else begin : g_input_only
+      always_ff @(posedge clk) begin
+        operand[j] <= output_next ? 8'd0 : head_x[j*8 +: 8];
+      end
+    end
+  end
+
+  // multiply a row by x or by the hidden units
   assign product_hidden = row_pass && (row_index != 4'(OUTPUT_ROW));
   assign product_load = product_hidden || output_go;
 
@@ -212,26 +267,17 @@ module ttp_perceptron (
   );
 
   for (genvar j = 0; j < INPUTS; j++) begin : g_multiply
-    logic signed [7:0] weight;
-    logic signed [7:0] activation;
-
-    if (j < HIDDEN) begin : g_shared
-      assign weight = row_data[j*8 +: 8];
-      assign activation = output_go ? {1'b0, hidden[j]} : head_x[j*8 +: 8];
-    end else begin : g_hidden_only
-      assign weight = row_data[j*8 +: 8];
-      assign activation = output_go ? 8'sd0 : head_x[j*8 +: 8];
-    end
-
     always_ff @(posedge product_clk) begin
-      product[j] <= weight * activation;
+      product[j] <= signed'(row_data[j*8 +: 8]) * signed'(operand[j]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      output_go <= 1'b0;
       product_valid <= 1'b0;
     end else begin
+      output_go <= output_next;
       product_valid <= product_load;
     end
   end
@@ -301,6 +347,7 @@ module ttp_perceptron (
   assign hidden_next = (sum <= 20'sd0) ? 7'd0 : (sum_shifted > 20'sd127) ? 7'd127 : sum_shifted[6:0];
   assign hidden_write = sum_valid && !sum_output;
 
+  // keep the hidden units but the last, which goes straight into its operand
   ttp_clock_gate u_hidden_gate (
     .clk(clk),
     .enable(hidden_write),
@@ -308,20 +355,11 @@ module ttp_perceptron (
     .gated_clk(hidden_clk)
   );
 
-  for (genvar k = 0; k < HIDDEN; k++) begin : g_hidden
+  for (genvar k = 0; k < HIDDEN - 1; k++) begin : g_hidden
     always_ff @(posedge hidden_clk) begin
       if (sum_row == 4'(k)) begin
         hidden[k] <= hidden_next;
       end
-    end
-  end
-
-  // start the output row after the last hidden unit
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      output_go <= 1'b0;
-    end else begin
-      output_go <= hidden_write && (sum_row == 4'(HIDDEN - 1));
     end
   end
 

@@ -80,7 +80,8 @@ module ttp_top
 
   logic run;
   logic [2:0] bank;
-  logic [3:0] shift_in;
+  logic shift_in_load;
+  logic [3:0] shift_in_value;
   logic [4:0] shift_hid;
   logic [4:0] shift_out;
   logic [15:0] threshold;
@@ -216,7 +217,8 @@ module ttp_top
     .ack_data(ack_data),
     .run(run),
     .bank(bank),
-    .shift_in(shift_in),
+    .shift_in_load(shift_in_load),
+    .shift_in_value(shift_in_value),
     .shift_hid(shift_hid),
     .shift_out(shift_out),
     .threshold(threshold),
@@ -471,7 +473,8 @@ module ttp_top
     .hodo_word(hodo_word),
     .run(run),
     .bank(bank),
-    .shift_in(shift_in),
+    .shift_in_load(shift_in_load),
+    .shift_in_value(shift_in_value),
     .shift_hid(shift_hid),
     .shift_out(shift_out),
     .threshold(threshold),
