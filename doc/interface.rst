@@ -532,8 +532,8 @@ Timing of writes
 Let A be the ``axi_clk`` edge at which the AXI side takes the transfer and loads the request
 register. The core applies the access at edge A+1, and ``s_axi_bvalid`` or ``s_axi_rvalid`` rises
 at the ``axi_clk`` edge A+2. A table read answers at the ``axi_clk`` edge A+8, after its round trip
-to the tile. A weight access answers after the slot in which the macros were accessed, so up to 13
-cycles later than otherwise. The following table gives the first data that a write affects.
+to the tile. A weight access answers after the slot in which the macros were accessed, at an
+``axi_clk`` edge from A+6 to A+20. The following table gives the first data that a write affects.
 
 .. list-table::
    :header-rows: 1

@@ -314,9 +314,12 @@ one row per cycle from both macros, 13 rows in 13 consecutive cycles: the 12 hid
 output row. Passes start at least 16 cycles apart, so every 16-cycle window leaves at least three
 cycles in which the macros are free. AXI weight accesses use only those cycles, so an access waits
 at most 13 cycles for its slot. The macros are single-port, and their read data is captured by a
-register at the edge after the read. A hidden row goes through the multipliers, two adder stages
-and the ReLU, shift and saturation. The output row is held until the last hidden unit is known and
-then uses the same multipliers.
+register at the edge after the read. The weight port from the configuration registers is
+registered beside the macros, so an AXI access reaches them one cycle after the core takes it.
+A hidden row goes through the multipliers, two adder stages and the ReLU, shift and saturation.
+The multiplier operands are registered one cycle ahead, x for a hidden row and the hidden units
+for the output row. The output row is held until the last hidden unit is known and then uses the
+same multipliers.
 
 .. list-table::
    :header-rows: 1
@@ -552,6 +555,8 @@ is over before the AXI side can present its first new request:
      - ``core_clk`` edges
    * - Weight access taken by the core at the edge the AXI reset is asserted
      - 0
+   * - Weight port register at the classifier
+     - 1
    * - Wait for a free slot
      - 13
    * - Macro access and completion pulse
@@ -562,11 +567,10 @@ is over before the AXI side can present its first new request:
      - 5 after release
 
 With a synchronized AXI reset of N ``axi_clk`` cycles, the first new request reaches the core at
-edge 2N + 5, which must come after edge 16, so N ≥ 6. One more cycle covers the synchronizer and
-one more is kept as margin, so the specified minimum is **8 axi_clk cycles (16 core_clk cycles)**
-of ``axi_rst_n`` low. A shorter
+edge 2N + 5, which must come after edge 17, so N ≥ 7. One more cycle covers the synchronizer, so
+the specified minimum is **8 axi_clk cycles (16 core_clk cycles)** of ``axi_rst_n`` low. A shorter
 AXI reset is still safe, because the core half holds the first new request until the old access is
-done, but that request then waits up to 16 cycles longer.
+done, but that request then waits up to 17 cycles longer.
 
 Both resets may be asserted together, each for at least its own minimum, from any start state. The
 order in which they end is free.
