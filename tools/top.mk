@@ -4,7 +4,7 @@
 TOP_DIR := $(BUILD)/ttp_top
 TOP_SDC := constraints/ttp_top_func.sdc
 TOP_RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/filelist.f 2>/dev/null)
-TOP_LAYOUT := flow/libraries.tcl flow/dont_use.tcl flow/top/settings.tcl flow/top/columns.tcl
+TOP_LAYOUT := flow/libraries.tcl flow/checks.tcl flow/dont_use.tcl flow/top/settings.tcl flow/top/columns.tcl
 TILE_DB := $(BUILD)/ttp_tile/place/placed.odb
 TILE_LEF := $(BUILD)/ttp_tile/place/ttp_tile.lef
 TILE_CHAINS := $(BUILD)/ttp_tile/place/scan_chains.txt
@@ -106,3 +106,45 @@ top-place: $(TOP_DIR)/place/placed.def
 top-picture: $(TOP_DIR)/place/placed.png
 top-check: $(TOP_DIR)/place/check.txt
 .PHONY: top-views top-synth top-floorplan top-place top-picture top-check top-check-faults top-early
+
+# Placement gate on spoiled inputs
+# Each spoiled input must stop the placement step of its level on its own check, which shows that the check can
+# fail. The SDC faults drop the output delays or add a delay on a port that does not exist, and the database faults
+# move a macro onto another or take a power pin off VDD. The tile has no macros, so its macro fault is not made.
+GATE_DIR := $(BUILD)_gates
+GATE_FAULTS := ttp_tile/unconstrained ttp_tile/unmatched ttp_tile/supply \
+	ttp_top/unconstrained ttp_top/unmatched ttp_top/macro ttp_top/supply
+
+define gate_rules
+$(GATE_DIR)/$(1)/%.txt: MACRO_LEFS = $(2)
+$(GATE_DIR)/$(1)/%.txt: MACRO_LIBS = $(3)
+$(GATE_DIR)/$(1)/%.txt: $(BUILD)/$(1)/floorplan/floorplan.odb flow/checks.tcl flow/gate_faults.tcl FORCE
+	@echo "gate fault: $(1) $$*"
+	@rm -rf $$(@D)/$$* $$@ && mkdir -p $$(@D)/$$*
+	@dir=$$(@D)/$$*; db=$$<; sdc=constraints/$(1)_func.sdc; \
+	case $$* in \
+		unconstrained) grep -v '^set_output_delay' $$$$sdc > $$$$dir/spoiled.sdc; sdc=$$$$dir/spoiled.sdc; \
+			expect="unconstrained endpoints";; \
+		unmatched) (cat $$$$sdc; echo 'set_input_delay 100 -clock core_clk [get_ports hit_spare]') > $$$$dir/spoiled.sdc; \
+			sdc=$$$$dir/spoiled.sdc; expect="match nothing";; \
+		macro) expect="illegal macros";; \
+		supply) expect="supply pins off their rail";; \
+	esac; \
+	if [ $$* = macro ] || [ $$* = supply ]; then \
+		FLOW_DB=$$$$db FLOW_FAULT=$$* $$(call layout,flow/gate_faults.tcl,$$$$dir,spoil) || (tail -5 $$$$dir/spoil.log; exit 1) || exit 1; \
+		grep -h "^gate faults:" $$$$dir/spoil.log; db=$$$$dir/spoiled.odb; \
+	fi; \
+	start=$$$$(date +%s); \
+	if FLOW_TOP=$(1) FLOW_DB=$$$$db FLOW_SDC=$$$$sdc TILE_CHAINS=$(TILE_CHAINS) $$(call layout,$(4),$$$$dir,place); then \
+		echo "flow-gate-faults: $(1) $$* was not caught"; exit 1; \
+	fi; \
+	if ! grep -h -A2 "checks: .*$$$$expect" $$$$dir/place.log > $$@.new; then \
+		echo "flow-gate-faults: $(1) $$* stopped, but not on its check"; tail -5 $$$$dir/place.log; exit 1; \
+	fi; \
+	sed "s/^/$(1) $$*: /" $$@.new; echo "$(1) $$*: stopped after $$$$(( $$$$(date +%s) - start )) s"; mv $$@.new $$@
+endef
+$(eval $(call gate_rules,ttp_tile,,,flow/tile/place.tcl))
+$(eval $(call gate_rules,ttp_top,$(TOP_MACRO_LEFS),$(TOP_LAYOUT_LIBS),flow/top/place.tcl))
+
+flow-gate-faults: $(foreach fault,$(GATE_FAULTS),$(GATE_DIR)/$(fault).txt)
+.PHONY: flow-gate-faults
