@@ -32,7 +32,7 @@ FORCE:
 define level_rules
 $(1)_dir := $(BUILD)/$(1)
 $(1)_sdc := constraints/$(1)_func.sdc
-$(1)_layout := flow/libraries.tcl flow/dont_use.tcl flow/$$($(1)_short)/settings.tcl
+$(1)_layout := flow/libraries.tcl flow/dont_use.tcl flow/checks.tcl flow/$$($(1)_short)/settings.tcl
 
 $$($(1)_dir)/synth.sha: FORCE
 	$$(call stamp,$$($(1)_rtl) $$($(1)_sdc) tools/synth.tcl tools/flow.mk)

@@ -1,13 +1,14 @@
 # Tile floorplan
 
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/tile/settings.tcl
 set out $::env(FLOW_OUT)
 set top $::env(FLOW_TOP)
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $top
-read_sdc $::env(FLOW_SDC)
+read_checked_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/dont_use.tcl
 
@@ -77,6 +78,10 @@ place_pins -hor_layers M4 -ver_layers $pin_layer -exclude left:* -exclude right:
 
 # Swap in scan flops
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# Check the macros and supplies
+check_macros
+check_supplies
 
 # Save
 write_db $out/floorplan.odb

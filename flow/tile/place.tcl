@@ -1,14 +1,19 @@
 # Tile placement
 
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/tile/settings.tcl
 set out $::env(FLOW_OUT)
 
 read_db $::env(FLOW_DB)
-read_sdc $::env(FLOW_SDC)
+read_checked_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/dont_use.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Check the macros and supplies
+check_macros
+check_supplies
 
 # Place globally
 global_placement -timing_driven -density $placement_density
@@ -18,6 +23,10 @@ write_db $out/global.odb
 source $::env(FLOW_DIR)/scan_stitch.tcl
 write_db $out/stitched.odb
 
+# Check the endpoints
+# The scan inputs and outputs of unstitched chains are untimed, so endpoints are judged once the chains are whole.
+check_constrained_endpoints
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
@@ -26,6 +35,8 @@ write_db $out/repaired.odb
 # Legalize
 detailed_placement
 check_placement -verbose
+check_macros
+check_supplies
 write_db $out/placed.odb
 write_def $out/placed.def
 write_verilog $out/placed.v

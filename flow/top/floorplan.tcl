@@ -1,6 +1,7 @@
 # Top floorplan
 
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 source $::env(FLOW_DIR)/top/columns.tcl
 set out $::env(FLOW_OUT)
@@ -8,7 +9,7 @@ set top $::env(FLOW_TOP)
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $top
-read_sdc $::env(FLOW_SDC)
+read_checked_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/dont_use.tcl
 set block [ord::get_db_block]
@@ -92,6 +93,10 @@ source $::env(FLOW_DIR)/scan_swap.tcl
 
 # Report the columns
 report_columns floorplan $out/columns.rpt
+
+# Check the macros and supplies
+check_macros
+check_supplies
 
 # Save
 write_db $out/floorplan.odb

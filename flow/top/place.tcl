@@ -1,15 +1,20 @@
 # Top placement
 
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 source $::env(FLOW_DIR)/top/columns.tcl
 set out $::env(FLOW_OUT)
 
 read_db $::env(FLOW_DB)
-read_sdc $::env(FLOW_SDC)
+read_checked_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/dont_use.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Check the macros and supplies
+check_macros
+check_supplies
 
 # Place the cells, then the side pins against them
 # The side pins were spread blind at the floorplan. They are placed again once the cells have found their columns,
@@ -23,6 +28,10 @@ write_db $out/global.odb
 source $::env(FLOW_DIR)/top/scan_stitch.tcl
 write_db $out/stitched.odb
 
+# Check the endpoints
+# The scan inputs and outputs of unstitched chains are untimed, so endpoints are judged once the chains are whole.
+check_constrained_endpoints
+
 # Repair slew, load and fanout, then setup
 # Setup is repaired before the tree as well, because the port and cross-band paths run up to 370 um and a chain
 # of slew buffers alone leaves them far short.
@@ -34,6 +43,8 @@ write_db $out/repaired.odb
 # Legalize
 detailed_placement
 check_placement -verbose
+check_macros
+check_supplies
 write_db $out/placed.odb
 write_def $out/placed.def
 write_verilog $out/placed.v
