@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row names the record that gives its details. Slack is at the slow corner in the functional
+mode with 5% derates and 27 ps of setup uncertainty. Placement figures use ideal clocks, so hold
+is before any repair. Area is the placed standard-cell and tap area.
+
+=================  =======  ==========  =========  =========  =========  ========  =====  ============  =====================
+Record             Level    Stage       WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)    Commit
+=================  =======  ==========  =========  =========  =========  ========  =====  ============  =====================
+tile-layer-groups  tile     synthesis   met (est)  n/a        n/a        n/a       n/a    1,937         4835ca8
+tile-place-1       tile     placement   +38.8      0          -9.1       0         n/a    2,633.3       7d5d699
+bench-first        top      RTL bench   n/a        n/a        n/a        n/a       n/a    n/a           1ff2d44
+top-place-1        top      placement   -63.3      -1,319.6   -5.9       0         n/a    5,674.4       24b5c69
+top-place-2        top      placement   +57.3      0          -6.5       0         n/a    5,728.2       33b2870
+=================  =======  ==========  =========  =========  =========  ========  =====  ============  =====================
+
+DRC counts come with detailed routing, which no run has reached yet.
