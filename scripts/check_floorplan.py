@@ -440,7 +440,8 @@ def check_chains(design, settings, chain_file, block_chains, report):
                  f"{len(unenabled)} scan flops or blocks not on them")
 
     # No chain may leave a synchronizer stage for another flop
-    # A flop whose output feeds only the D pin of one flop must have that flop as its chain successor.
+    # A flop whose output feeds only the D pin of one flop, directly or through inverters and buffers,
+    # must have that flop as its chain successor, so no chain ends on a synchronizer's first stage.
     broken = []
     for order in traced.values():
         for position, flop in enumerate(order):
@@ -448,11 +449,40 @@ def check_chains(design, settings, chain_file, block_chains, report):
                 continue
             net = net_of.get((flop, "QN"))
             data_loads = [term for term in loads_of.get(net, []) if term[1] not in ("SI", "QN")]
+
+            # Follow single inverters and buffers, which synthesis and repair put between stages
+            for _ in range(4):
+                if len(data_loads) != 1 or data_loads[0][1] != "A":
+                    break
+                master = design["components"].get(data_loads[0][0], {}).get("master", "")
+                if not master.startswith(("BUF", "INV")):
+                    break
+                net = net_of.get((data_loads[0][0], "Y"))
+                data_loads = [term for term in loads_of.get(net, []) if term[1] not in ("SI", "QN")]
             if len(data_loads) == 1 and data_loads[0][1] == "D" and data_loads[0][0] in flops:
                 following = order[position + 1] if position + 1 < len(order) else None
                 if following != data_loads[0][0]:
                     broken.append(f"{flop} -> {data_loads[0][0]}")
     report.check("direct links", not broken, f"{len(broken)} flop-to-flop links split by the chain order {broken[:3]}")
+
+    # No chain may end on a synchronizer's first stage, the flop that samples an asynchronous reset pin
+    asynchronous = ("core_rst_n", "axi_rst_n")
+    ending = []
+    for chain, order in traced.items():
+        if not order or isinstance(order[-1], tuple):
+            continue
+        net = net_of.get((order[-1], "D"))
+        for _ in range(8):
+            terms = loads_of.get(net, [])
+            if any(cell == "PIN" and pin in asynchronous for cell, pin in terms):
+                ending.append(f"chain {chain} ends on {order[-1]}")
+                break
+            drivers = [cell for cell, pin in terms if pin == "Y"
+                       and design["components"].get(cell, {}).get("master", "").startswith(("BUF", "INV"))]
+            if len(drivers) != 1:
+                break
+            net = net_of.get((drivers[0], "A"))
+    report.check("chain ends", not ending, f"{len(ending)} chains end on a synchronizer's first stage {ending[:3]}")
 
     # Compare with the stitching record
     recorded, recorded_lengths = read_chain_record(chain_file) if os.path.exists(chain_file) else ({}, {})

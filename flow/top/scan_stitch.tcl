@@ -118,7 +118,8 @@ foreach inst [$block getInsts] {
 }
 
 # Keep flop-to-flop links together
-# Where a flop's output feeds only the D pin of the next flop (a synchronizer or a plain delay), the two stay
+# Where a flop's output feeds only the D pin of the next flop (a synchronizer or a plain delay), directly or
+# through inverters and buffers, the two stay
 # neighbours in their chain and in that order, so no chain ends on a first stage or taps one in the middle.
 set successor {}
 set has_predecessor {}
@@ -134,6 +135,28 @@ foreach inst $flops {
     if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} continue
     set load [lindex $loads 0]
     set next [$load getInst]
+
+    # Step over inverters and buffers, since SDFH has only QN and repair may buffer the link
+    set steps 0
+    while {$steps < 4 && ([string match {INV*} [[$next getMaster] getName]] || [string match {BUF*} [[$next getMaster] getName]])} {
+        incr steps
+        set through NULL
+        foreach iterm [$next getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set through [$iterm getNet]
+            }
+        }
+        if {$through eq "NULL" || [llength [$through getBTerms]] != 0} break
+        set loads {}
+        foreach iterm [$through getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} break
+        set load [lindex $loads 0]
+        set next [$load getInst]
+    }
     if {[$load getMTerm] ne [[$next getMaster] findMTerm D] || ![string match SDFH* [[$next getMaster] getName]]} continue
     dict set successor [$inst getName] $next
     dict set has_predecessor [$next getName] 1
