@@ -76,7 +76,8 @@ Plan review
      - 58% is the routed figure, the tile is sized from 1.25 times the synthesized area, and the
        first full pass corrects the factor.
      - utilization script (routed tile), first full pass. Floorplan check on the placed tile in
-       CI.
+       CI. First figure: the placed tile at 53.2% against 57.8% foreseen routed (tile placement,
+       first pass). The routed figure comes with the first full pass.
    * - R8
      - Tile port registers are ungated while most tile flops are gated, so a 60 ps offset of the
        gated branches moves the mean by 40 ps, near the 44 ps that sign-off allows.
@@ -89,7 +90,8 @@ Plan review
        116%, while column 3 was nearly empty. The band density was also overstated.
      - medium
      - Three history macros in each column, and area budgeted per column.
-     - floorplan check (area per column) and the density of the first placement, first full pass
+     - floorplan check (area per column) and the density of the first placement, first full pass.
+       Placed top per column: see Column density below.
    * - R10
      - A tile leakage ECO that moves clock buffers and gates to RVT adds about 50 ps of insertion
        and 22 ps at the port registers, so block-wide skew reaches 140 ps and hold fails at the tile
@@ -98,6 +100,26 @@ Plan review
      - The ECO keeps the masters of clock-tree cells and tile port registers, and flat timing runs
        again after both ECOs.
      - leakage ECO frozen check, and flat timing after both ECOs, first full pass
+
+Column density
+--------------
+
+The per-column report of the placed top (top placement, first pass) gives the following share of
+each column's band rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - 0
+     - 1
+     - 2
+     - 3
+   * - Placed cells over band rows
+     - 14.2%
+     - 40.6%
+     - 56.2%
+     - 32.9%
 
 Second review
 =============
@@ -149,3 +171,32 @@ the design.
      - It is answered once with SLVERR and never replayed.
      - fixed in the specification and design
      - ``core_reset``
+
+Layout findings
+===============
+
+The first placements of the tile and the top showed two more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 30 12 15
+
+   * - Case
+     - Failing case
+     - Fix
+     - Disposition
+     - Covered by
+   * - L1
+     - With the tile chains wired straight to the west scan ports, the scan outputs of the east
+       tiles missed their 445 ps functional budget by 43.3 and 35.8 ps.
+     - Each tile chain is joined with 8 top flops on the way in and 8 on the way out, near the
+       tile, and the joined chain goes to the port.
+     - fixed in the design
+     - top placement run, scan chain report of the placed top
+   * - L2
+     - The stitching does not keep the stages of a reset synchronizer together. In the placed top,
+       chain 63 ends on the first stage of the ``axi_clk`` synchronizer, and the three stages of
+       the ``core_clk`` synchronizer sit in chains 24, 30 and 31.
+     - none yet
+     - open
+     - scan chain report of the placed top

@@ -174,7 +174,8 @@ Top ports
      - in
      - 64
      - west
-     - chain inputs: 6t+c for chain *c* of tile *t*, 48 to 63 for the top's own chains
+     - chain inputs: 0 to 47 for the chains that hold chain *c* of tile *t* (6t+c), 48 to 62 for
+       the top's ``core_clk`` chains, 63 for the ``axi_clk`` chain
    * - ``scan_out``
      - out
      - 64
@@ -243,7 +244,7 @@ Hodoscope
 
 You send the word for bin *b* with ``hodo_bin`` = *b* in one cycle with ``hodo_valid`` = 1. Its
 reach and use are given in the Gila-TTP specification, Collection and hodoscope gating. Bin *b* is
-looked up in the cycle after edge 7 and gated at edge 8. At the pins this gives the following
+gated at edge 8 with the buffer as it stands after edge 7, which includes a word stored at edge 7. At the pins this gives the following
 window for bins closed by rule a, 16 cycles apart.
 
 .. list-table::
@@ -256,7 +257,7 @@ window for bins closed by rule a, 16 cycles apart.
    * - cycle -57 (the edge that loads bin b-4 into the collection register) to cycle 6
      - buffered, gates bin *b*
    * - cycle 7
-     - too late, because bin *b* is looked up in the same cycle: the word is dropped and
+     - too late, because the gates of bin *b* were registered at edge 7: the word is dropped and
        ``HODO_DROPPED`` counts it, and bin *b* is gated with every gate closed and
        ``HODO_MISSING`` counts it
    * - cycle 8 or later
@@ -464,7 +465,7 @@ Register map
    * - 0x0014
      - ``INFO``
      - RO
-     - [2:0] ``LAYER_GROUPS``
+     - [2:0] ``LAYER_GROUPS``, reads 6
    * - 0x0100
      - ``FRAMING_ERRORS``
      - RW, a write clears

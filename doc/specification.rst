@@ -26,20 +26,21 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Synthesized cells
    * - Sector tile, hardened
      - ``ttp_tile``
      - ``u_tile0`` to ``u_tile7``, one layout
-     - 24,000 at four layer groups
+     - 15,377 (3,261 registers, 2,272.3 µm²) at six layer groups
    * - Top
      - ``ttp_top``
      - 1
-     - 18,000 of its own
+     - 27,192 of its own (6,782 registers)
 
 The eight tiles are identical. A tile has no number, parameter override or strap, and every
 difference between octants is decoded at the top. The size of the tile is set by
-``LAYER_GROUPS`` in the package ``ttp_pkg`` (2 to 6, now 4). It is fixed after the first
-synthesis at the value that brings the tile nearest 24,000 cells.
+``LAYER_GROUPS`` in the package ``ttp_pkg``, which accepts 2 to 6 and is 6, the largest value.
+The tile is not padded to a larger size, and no function is removed from it. Its floorplan is
+sized from its synthesized cell area.
 
 Data flow
 ---------
@@ -98,9 +99,28 @@ two codes on ``hit_left`` and ``hit_right``.
 Group select and lookup
 -----------------------
 
-Layer *L* uses table group ``floor(L * LAYER_GROUPS / 16)``. With four groups, layers 0 to 3 use
-group 0 and layers 12 to 15 use group 3. Each group holds 64 entries of 5-bit signed scores
-(-16 to 15) in flops, 320 bits per group. The tables have no reset and keep their contents over a
+Layer *L* uses table group ``floor(L * LAYER_GROUPS / 16)``. With six groups this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Layers
+     - 0 to 2
+     - 3 to 5
+     - 6 and 7
+     - 8 to 10
+     - 11 to 13
+     - 14 and 15
+
+Each group holds 64 entries of 5-bit signed scores
+(-16 to 15) in flops, 320 bits per group and 1,920 bits per tile. The tables have no reset and keep their contents over a
 core reset.
 
 Every cycle the table of one group fans out to 24 lookup multiplexers. To keep that stage short
@@ -204,14 +224,17 @@ bin's hodoscope word is set, and is 0 otherwise.
 
 Hodoscope words wait in a buffer of four entries, indexed by bits [1:0] of the bin number. Each
 entry holds a valid flag, a 16-bit tag and the 64-bit word. Let G be the bin number of the last bin
-that was gated since reset, where a bin counts as gated from the cycle in which it is looked up. A
+that was gated since reset, where a bin counts as gated from the cycle after the edge that loads it
+into the collection register. A
 word for bin *h* is in reach when no bin was gated yet since reset, or when
 1 ≤ (*h* - G) mod 65536 ≤ 4. A word in reach is written into entry ``h[1:0]`` and replaces
 what was there. A word out of reach, which includes a word for a bin already gated, is dropped and
 counted in ``HODO_DROPPED``.
 
-When bin *b* moves from the collection register to the gated sums, entry ``b[1:0]`` is looked up.
-If it is valid and its tag is *b*, its word gates the bin and the entry is invalidated. Otherwise
+Bin *b* is gated with entry ``b[1:0]`` as it stands after the edge that loads the bin into the
+collection register, so a word stored at that edge still counts. The sub-sector gates are
+registered at that edge and applied at the next one, which loads the gated sums. If the entry is
+valid and its tag is *b*, its word gates the bin and the entry is invalidated. Otherwise
 every gate of the bin is closed, all its sums are 0 and ``HODO_MISSING`` counts the bin. The
 arrival window that follows from this is given in the Gila-TTP interface, Hodoscope. Like every
 counter, ``HODO_MISSING`` counts whether or not ``run`` is 1.
@@ -258,10 +281,10 @@ Cycle 0 is the ``core_clk`` edge that captures layer 15 of bin *b* in the hit in
      - window registers (close marker), ``sum_valid``, tile output
      - tile
    * - 7
-     - collection register
+     - collection register, sub-sector gates from the hodoscope buffer
      - top
    * - 8
-     - gated sector sums (hodoscope lookup)
+     - gated sector sums
      - top
    * - 9
      - INT8 classifier input register, with the settings of the pass
@@ -336,6 +359,8 @@ same multipliers.
      - hidden unit ``h_r`` (0 to 11) written
    * - 24
      - queue entry released, pass settings for the output kept
+   * - 27
+     - hidden units loaded into the multiplier operands
    * - 28, 29, 30
      - output products, partial sums, ``o``
    * - 31
@@ -583,38 +608,49 @@ Tile outline
 ------------
 
 Utilization is counted on the routed tile: standard cells and taps, without fill or decap, over
-the core area. The tile's rows fill its outline, so the core area and the outline are the same.
+the core area. The tile is sized from its synthesized cell area, grown by 1.25 for scan flops, the
+clock tree and repair, at 58% routed utilization.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Value
-   * - Synthesized cells (estimate)
-     - 24,000
-   * - Average synthesized cell area (estimate)
-     - 0.148 µm²
-   * - Synthesized cell area
-     - 3,550 µm²
-   * - Routed cell area, with scan flops, clock tree and repair (× 1.25)
-     - 4,440 µm²
+   * - Synthesized cell area (15,377 cells)
+     - 2,272.3 µm²
+   * - Routed cell area (× 1.25)
+     - 2,840.4 µm²
+   * - Taps (752)
+     - 21.9 µm²
    * - Core area at 58% routed utilization
-     - 7,650 µm²
-   * - Outline from the width rule below
-     - 99.0 × 76.95 µm (285 rows of 0.270 µm), 7,620 µm²
-   * - Routed utilization of that outline
-     - 58.3%
+     - 4,935 µm²
+   * - Core from the width rule below, rounded up to whole rows and sites
+     - 85.698 × 57.780 µm (214 rows of 0.270 µm), 4,951.6 µm²
+   * - Outline, with 0.54 µm margins and 1.08 µm on the pin edge
+     - 86.778 × 59.400 µm
+   * - Routed utilization of that core
+     - 57.8%
+   * - Placed utilization, cells and taps (tile placement, first pass)
+     - 53.2%
 
 The width rule keeps the die at 2:1. With tiles 2 µm inside the die edges and 12 µm channels, the
 die is 4 × *w* + 40 µm wide and 2 × *h* + *band* + 4 µm high, so a 2:1 die needs
-*w* = *h* + *band* / 2 - 8 µm.
+*w* = *h* + *band* / 2 - 8 µm. The tile's floorplan applies the rule to its core with a band of
+72 µm. The top then derives the band from the tile, as given below, and lands at 70.709 µm because
+of the tile's margins and the track rounding of the channels.
 
-The 1.25 factor and the average cell area are first estimates. The first synthesis replaces the
-cell area, the first full pass corrects the factor, and the outline is frozen into the limits at
-RTL freeze.
+The band is higher than the 60 µm that the macros alone would need, because the top's synthesized
+logic and taps take 4,538 µm², about 75% of the rows of a 60 µm band. The tile is therefore wider
+than tall. The 1.25 factor is corrected by the first full pass, and the outline is
+frozen into the limits at RTL freeze.
 
 Die, band and channels
 ----------------------
+
+The top places the tiles on a pitch of the tile width plus 12 µm, rounded down to whole 0.048 µm
+M5 tracks (98.736 µm), and the west tile edge on the first track 2 µm or more inside the die. The
+die width follows from four tiles, three channels and the two edge margins, the die height is half
+of it, and the band is what is left between the two tile rows.
 
 .. list-table::
    :header-rows: 1
@@ -622,14 +658,14 @@ Die, band and channels
    * - Item
      - Size
    * - Band height
-     - 60 µm: the 42.0 µm history macro, a 2 µm halo above and below it, and 7 µm of rows along
+     - 70.709 µm (253 rows): the 42.0 µm history macro centred in it, with its halo and rows along
        each tile edge for the logic that drives and receives the tile ports
    * - Channels between tiles
-     - 12 µm, plain, with no cells
+     - 11.958 µm, plain, with no rows and no cells
    * - Tile to die edge
-     - 2 µm on every side
+     - 2 µm at the south and north edges, 2.016 µm at the west and east edges
    * - Die
-     - 436 × 218 µm (95,048 µm²), 2:1
+     - 387.018 × 193.509 µm (74,891 µm²), 2:1
 
 The south row holds tiles 0, 1, 2 and 3 from west to east, placed R0. The north row holds tiles 7,
 6, 5 and 4 from west to east, placed MX. Every tile's pins therefore face the band, and the octant
@@ -641,7 +677,8 @@ Columns
 
 The band is split into four columns under the tile pairs (0, 7), (1, 6), (2, 5) and (3, 4), with
 their boundaries on the centre lines of the channels. Each column holds the feeders of its two
-octants and the three history macros that store those octants.
+octants and the three history macros that store those octants. The table gives the band rows of
+each column and the cell area that the placed top puts there (top placement, first pass).
 
 .. list-table::
    :header-rows: 1
@@ -649,35 +686,37 @@ octants and the three history macros that store those octants.
    * - Column
      - x (µm)
      - Contents besides feeders and history macros
-     - Free rows (µm²)
-     - Cell area (µm², estimate)
+     - Rows (µm²)
+     - Placed cells (µm²)
    * - 0
-     - 0 to 107
+     - 0 to 94.773
      - AXI slave, configuration registers and counters, readout engine and output buffer, reset
        synchronizers
-     - 3,560
-     - 690 (19%)
+     - 3,946
+     - 560 (14.2%)
    * - 1
-     - 107 to 218
+     - 94.773 to 193.509
      - slot tags, written flags and masks, history write control
-     - 3,800
-     - 370 (10%)
+     - 4,291
+     - 1,740 (40.6%)
    * - 2
-     - 218 to 329
+     - 193.509 to 292.245
      - none
-     - 3,800
-     - 370 (10%)
+     - 4,293
+     - 2,414 (56.2%)
    * - 3
-     - 329 to 436
+     - 292.245 to 387.018
      - two weight macros, collection register, hodoscope buffer, gating, INT8 conversion,
        classifier, decision and accept registers
-     - 2,580
-     - 1,780 (69%)
+     - 3,081
+     - 1,014 (32.9%)
 
-Free rows are the column's band area less the macros and their 2 µm halos. The cell areas come
-from register counts before the first synthesis, at 0.148 µm² per cell and the 1.25 factor, and
-are estimates. Column 3 is the densest by far. If the first placement finds it above 70%, the
-classifier's multipliers and adder tree are given a region that extends west into column 2.
+Rows are the column's band rows left after the macros and their halos. The placement has no
+regions, so the classifier spreads west into column 2, and the configuration slave and readout
+engine are drawn toward the die centre, which leaves column 0 nearly empty. The placed cells of
+the whole band must stay below 58% / 1.25 = 46.4% of its rows, the routed figure less the growth
+that the clock tree and repair bring, and take 36.7% in that placement. Column 2 is above that
+figure on its own, so its routed density is watched in the first full pass.
 
 Macros
 ------
@@ -703,8 +742,8 @@ Macros
 
 Both macros are single-port, with their signal and supply pins on M4 along one vertical edge (the
 left edge in R0). They are placed R0 or MY only, so the pins always face east or west. In each
-column two history macros face each other across one shared 10 µm pin channel (the west one MY,
-the east one R0), and the third is placed R0 with its pins toward the column's logic. History
+column two history macros face each other across one shared 12 µm pin channel (the west one MY,
+the east one R0), and the third sits back to back with one of them, with its pins toward the column's logic. History
 macros are centred in the band height. In column 3 the two weight macros are stacked (43.2 µm) and
 face the classifier. The timing views of both macros are typical only, so every figure that rests
 on them in this document is an estimate.
@@ -728,7 +767,7 @@ Pins
    * - ``core_clk``, ``axi_clk``
      - middle of the west edge
 
-The hit wires of an octant reach the band over their tile on M7, unbuffered, about 80 µm. Tile
+The hit wires of an octant reach the band over their tile on M7, unbuffered, about 61 µm. Tile
 pins sit on the tile's band-facing edge, with ``core_clk`` at its centre.
 
 Tile port budgets
@@ -755,10 +794,10 @@ these delays against the mean clock arrival at the tile's registers.
 
 On the input side the top needs its register's clock-to-output at SS, the 30 ps by which that
 register may clock after the mean, and the wire to the tile pin. The longest input wires are the
-edge wires from the feeder of the neighbouring column, up to about 170 µm. On the output side the
+edge wires from the feeder of the neighbouring column, up to about 150 µm. On the output side the
 top needs the wire, the setup of the receiving register and its own 30 ps offset. The table
 read-back goes to a return register in the tile's own column, but the window sums run from tiles 0
-and 7 to the collection register in column 3, up to about 390 µm with repeaters.
+and 7 to the collection register in column 3, up to about 340 µm with repeaters.
 Both minimums are 0 because a top register clocks at most 30 ps before the mean, and its
 clock-to-output and wire at FF are longer than that. These figures are estimates until flat timing
 confirms them in the first full pass. If the window sums do not fit in 500 ps, a repeater
@@ -769,10 +808,10 @@ Clocking
 ========
 
 ``core_clk`` enters in the middle of the west edge and runs in a balanced trunk along the band to
-the centre of the die, 218 µm. An H-tree then takes it to branch points at x = 107 µm and
-x = 329 µm, and from there to the centres of the four columns (x = 51.5, 162.5, 273.5 and
-384.5 µm). Every column tap is therefore 384.5 µm of wire from the pin. From each tap, one branch
-goes to each of the two tile clock pins (30 µm away) and one feeds the column's own tree, which
+the centre of the die, 193.5 µm. An H-tree then takes it to branch points at x = 94.8 µm and
+x = 292.2 µm, and from there to the centres of the four columns (x = 47.4, 144.1, 242.9 and
+339.6 µm). Every column tap is therefore 339.6 µm of wire from the pin. From each tap, one branch
+goes to each of the two tile clock pins (about 35 µm away) and one feeds the column's own tree, which
 also drives the macro clock pins. The top delays each tile branch so that the tile pin receives the
 clock earlier by the tile's own insertion delay, as given by the tile's timing model. ``axi_clk``
 feeds only the west end, and its root is delayed so that its registers lie within the block skew
@@ -865,25 +904,32 @@ Scan
 ====
 
 Scan is full mux-D scan. The scan flops are swapped in after the floorplan and stitched by location
-after a first global placement. The scan flop's QN output inverts the chain where it is used.
-Chains stay within one clock domain, so no lockup latches are needed. Every clock gate is an
-``ICGx1`` cell behind ``ttp_clock_gate``, with its test enable tied to ``scan_en``.
+after a first global placement. The scan flop's QN output inverts the chain where it is used, and a
+chain with an odd number of inverting stages ends on an inverter, so that ``scan_out`` repeats
+``scan_in``. Chains stay within one clock domain, so no lockup latches are needed. Every clock
+gate is an ``ICGx1`` cell behind ``ttp_clock_gate``, with its test enable tied to ``scan_en``.
+
+Each tile has six chains of 543 or 544 flops, 3,261 in all, on its ports ``scan_in[c]`` and
+``scan_out[c]``. At the top, every tile chain is joined with top flops near it, so that no tile
+chain runs straight across the die to the west ports.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Count
-     - Flops per chain (estimate)
-     - Ports
-   * - Tile *t*, chain *c*
-     - 6 per tile, 48 in all
-     - about 420 (2,500 flops)
-     - ``scan_in[6t+c]``, ``scan_out[6t+c]``
-   * - Top
-     - 16
-     - about 350 (5,500 flops)
-     - ``scan_in[63:48]``, ``scan_out[63:48]``
+   * - Top chains
+     - Contents
+     - Flops per chain
+   * - 0 to 47
+     - 8 top flops, chain *c* of tile *t* (chain 6t+c), then 8 top flops
+     - 559 or 560
+   * - 48 to 62
+     - top ``core_clk`` flops
+     - 394 or 395
+   * - 63
+     - ``axi_clk`` flops
+     - 98
 
-No chain may be longer than 600 flops. The ``axi_clk`` flops fill top chains of their own. In
-``shift`` both clocks run at 5.0 ns and every scan port has 2.0 ns each way.
+The top's 6,782 flops fill 768 places in the joined chains, 5,916 in chains 48 to 62 and 98 in
+chain 63. No chain may be longer than 600 flops. The stages of a reset synchronizer must sit next
+to each other in one chain, and no chain may end on a synchronizer's first stage. In ``shift``
+both clocks run at 5.0 ns and every scan port has 2.0 ns each way.
