@@ -269,9 +269,13 @@ module ttp_config
     if (rst) begin
       staging <= '0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (req_wstrb[b]) begin
-          staging[int'(weight_word)*32 + b*8 +: 8] <= req_wdata[b*8 +: 8];
+      // Constant offsets only: a variable part-select here is read back wider than its vector after
+      // elaboration, and one simulator then ignores the offset.
+      for (int w = 0; w < 4; w++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (weight_word == 2'(w) && req_wstrb[b]) begin
+            staging[w*32 + b*8 +: 8] <= req_wdata[b*8 +: 8];
+          end
         end
       end
     end
