@@ -160,7 +160,13 @@ module ttp_tb;
       "framing": run_vectors("framing");
       "readout": run_vectors("readout");
       "hodoscope": run_hodoscope();
-      "live_writes": run_vectors("live_writes");
+      "live_writes": begin
+        run_vectors("live_writes");
+        if (vectors_loaded) begin
+          run_gap();
+          check_last_word_in_time();
+        end
+      end
       "incomplete_bin": run_vectors("incomplete_bin");
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();

@@ -78,3 +78,87 @@
       fail($sformatf("hodoscope window: HODO_DROPPED %0d, expected 2 (or 3 with the late word)", dropped));
     note($sformatf("hodoscope window: HODO_DROPPED %0d", dropped));
   endtask
+
+  // A word at cycle 6 is written in the cycle in which the lookup for its bin reads the
+  // buffer, so it takes the write bypass. A word that opens every gate by its even bits, and
+  // one that opens the lower half by its odd bits, must gate exactly as when placed 20 cycles early.
+  localparam int LATE_BINS = 4;
+  localparam int LATE_LEAD = 24;
+  localparam logic [15:0] LATE_FIRST_BIN = 16'h6000;
+
+  task automatic stream_worded_bins(input logic [63:0] word, input int word_cycle,
+                                    output logic [15:0] scores [LATE_BINS]);
+    logic [511:0] record;
+    logic [31:0] control;
+    bit found;
+
+    apply_core_reset();
+    play_setup(1'b0);
+    read_value(ADDR_CTRL, control);
+    write_expect(ADDR_CTRL, control | 32'h1);
+    decision_mode = CHECK_IGNORE;
+    logged_count = 0;
+    @(tick);
+    for (int n = -LATE_LEAD; n < 16 * LATE_BINS + 48; n++) begin
+      record = '0;
+      if (n >= 0 && n < 16 * LATE_BINS) begin
+        record[383:0] = gap_codes[n / 16][n % 16];
+        record[399:384] = LATE_FIRST_BIN + 16'(n / 16);
+        record[403:400] = 4'(n % 16);
+        record[404] = 1'b1;
+      end
+      for (int k = 0; k < LATE_BINS; k++) begin
+        if (n == 16 * k + 15 + word_cycle) begin
+          record[471:408] = word;
+          record[487:472] = LATE_FIRST_BIN + 16'(k);
+          record[488] = 1'b1;
+        end
+      end
+      drive_record(record);
+      @(tick);
+    end
+    drive_idle();
+
+    for (int k = 0; k < LATE_BINS; k++) begin
+      found = 1'b0;
+      scores[k] = 'x;
+      for (int i = 0; i < logged_count; i++) begin
+        if (logged_bin[i] === LATE_FIRST_BIN + 16'(k)) begin
+          scores[k] = logged_score[i];
+          found = 1'b1;
+        end
+      end
+      if (!found) fail($sformatf("last word in time: no decision for bin %h", LATE_FIRST_BIN + 16'(k)));
+    end
+  endtask
+
+  task automatic check_last_word_in_time();
+    logic [63:0] words [2];
+    logic [15:0] early [2][LATE_BINS];
+    logic [15:0] late [LATE_BINS];
+    bit differs;
+
+    note("hodoscope: even and odd gate bits in the last word in time");
+    for (int n = 0; n < GAP_AFTER; n++) begin
+      for (int layer = 0; layer < 16; layer++) gap_codes[n][layer] = sparse_layer();
+    end
+    words[0] = 64'h5555_5555_5555_5555;
+    words[1] = 64'h0000_0000_AAAA_AAAA;
+    for (int p = 0; p < 2; p++) begin
+      stream_worded_bins(words[p], -20, early[p]);
+      stream_worded_bins(words[p], 6, late);
+      note($sformatf("word %h: scores %h %h %h %h", words[p], early[p][0], early[p][1], early[p][2], early[p][3]));
+      for (int k = 0; k < LATE_BINS; k++) begin
+        if (late[k] !== early[p][k])
+          fail($sformatf("word %h at cycle 6 for bin %0d: score %h, %h with the word at cycle -20",
+                         words[p], k, late[k], early[p][k]));
+      end
+    end
+
+    // Closing the upper half of the gates must change some score, or the comparison proves nothing
+    differs = 1'b0;
+    for (int k = 0; k < LATE_BINS; k++) begin
+      if (early[0][k] !== early[1][k]) differs = 1'b1;
+    end
+    if (!differs) fail("last word in time: closing half of the gates changes no score");
+  endtask

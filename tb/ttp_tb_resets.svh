@@ -248,6 +248,31 @@
       read_expect(table_address(3'd5, 3'(group), 6'd9), 32'h0, 32'hFFFF_FFFF, RESP_SLVERR);
     end
     read_expect(ADDR_THRESHOLD, 32'h0000_1234);
+    check_every_table_entry();
+  endtask
+
+  // Write every table entry of every tile, then read each back
+  // All writes go first, so a write that also lands on a second entry shows in that
+  // entry's read-back.
+  task automatic check_every_table_entry();
+    logic [4:0] written [8][LAYER_GROUPS][64];
+
+    note("config: every table entry written and read back");
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int group = 0; group < LAYER_GROUPS; group++) begin
+        for (int entry = 0; entry < 64; entry++) begin
+          written[tile][group][entry] = random32() & 5'h1F;
+          write_expect(table_address(3'(tile), 3'(group), 6'(entry)), 32'(written[tile][group][entry]));
+        end
+      end
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int group = 0; group < LAYER_GROUPS; group++) begin
+        for (int entry = 0; entry < 64; entry++) begin
+          read_expect(table_address(3'(tile), 3'(group), 6'(entry)), 32'(written[tile][group][entry]), 32'h1F);
+        end
+      end
+    end
   endtask
 
   // Core reset run
@@ -516,4 +541,130 @@
     play_stimulus();
     play_final();
     check_consumed();
+  endtask
+
+  // Run cleared for fewer bins than the window holds
+  // The closes taken while run is 0 must clear each window and its history, so the bins
+  // after the gap score as if they followed a core reset. The reference scores come from
+  // the same bins streamed straight after a core reset.
+  localparam int GAP_BEFORE = 3;
+  localparam int GAP_BINS = 2;
+  localparam int GAP_AFTER = 8;
+  localparam logic [15:0] GAP_FIRST_BIN = 16'h5000;
+
+  logic [383:0] gap_codes [GAP_AFTER][16];
+
+  // Hit about one wire in eight, as the workload does, so that the sums stay clear of saturation
+  function automatic logic [383:0] sparse_layer();
+    logic [31:0] draw;
+    logic [383:0] codes;
+
+    codes = '0;
+    for (int w = 0; w < 192; w++) begin
+      draw = random32();
+      if (draw[2:0] == 3'd0) codes[2*w +: 2] = draw[4:3] == 2'd0 ? 2'd1 : draw[4:3];
+    end
+    return codes;
+  endfunction
+
+  // Stream one bin with every hodoscope gate open; index < 0 takes fresh random hits
+  task automatic stream_open_bin(input logic [15:0] bin, input int index);
+    logic [511:0] record;
+
+    for (int layer = 0; layer < 16; layer++) begin
+      record = '0;
+      if (index >= 0) begin
+        record[383:0] = gap_codes[index][layer];
+      end else begin
+        record[383:0] = sparse_layer();
+      end
+      record[399:384] = bin;
+      record[403:400] = 4'(layer);
+      record[404] = 1'b1;
+      if (layer == 0) begin
+        record[471:408] = '1;
+        record[487:472] = bin;
+        record[488] = 1'b1;
+      end
+      drive_record(record);
+      @(tick);
+    end
+    drive_idle();
+  endtask
+
+  task automatic gap_scores(input bit with_gap, output logic [15:0] scores [GAP_AFTER]);
+    logic [31:0] control;
+    logic [15:0] bin;
+    bit found;
+
+    apply_core_reset();
+    play_setup(1'b0);
+    read_value(ADDR_CTRL, control);
+    write_expect(ADDR_CTRL, control | 32'h1);
+    decision_mode = CHECK_IGNORE;
+    logged_count = 0;
+    bin = GAP_FIRST_BIN;
+
+    // Stream bins with run set, then bins with run cleared
+    if (with_gap) begin
+      for (int n = 0; n < GAP_BEFORE; n++) begin
+        stream_open_bin(bin, -1);
+        bin++;
+      end
+      wait_cycles(48);
+      write_expect(ADDR_CTRL, control & ~32'h1);
+      for (int n = 0; n < GAP_BINS; n++) begin
+        stream_open_bin(bin, -1);
+        bin++;
+      end
+      wait_cycles(48);
+      write_expect(ADDR_CTRL, control | 32'h1);
+    end else begin
+      bin += GAP_BEFORE + GAP_BINS;
+    end
+
+    // Stream the compared bins
+    for (int n = 0; n < GAP_AFTER; n++) begin
+      stream_open_bin(bin + 16'(n), n);
+    end
+    wait_cycles(64);
+
+    // Pick out their decisions
+    for (int n = 0; n < GAP_AFTER; n++) begin
+      found = 1'b0;
+      scores[n] = 'x;
+      for (int i = 0; i < logged_count; i++) begin
+        if (logged_bin[i] === bin + 16'(n)) begin
+          scores[n] = logged_score[i];
+          found = 1'b1;
+        end
+      end
+      if (!found) fail($sformatf("run gap %0d: no decision for bin %h", with_gap, bin + 16'(n)));
+    end
+  endtask
+
+  task automatic run_gap();
+    logic [15:0] reference [GAP_AFTER];
+    logic [15:0] after_gap [GAP_AFTER];
+    bit varied;
+
+    note($sformatf("run gap: %0d bins with run cleared after %0d bins", GAP_BINS, GAP_BEFORE));
+    for (int n = 0; n < GAP_AFTER; n++) begin
+      for (int layer = 0; layer < 16; layer++) gap_codes[n][layer] = sparse_layer();
+    end
+    gap_scores(1'b0, reference);
+    gap_scores(1'b1, after_gap);
+
+    // Equal scores everywhere would prove nothing about the windows
+    varied = 1'b0;
+    for (int n = 1; n < GAP_AFTER; n++) begin
+      if (reference[n] !== reference[0]) varied = 1'b1;
+    end
+    if (!varied) fail($sformatf("run gap: every reference score is %h", reference[0]));
+
+    for (int n = 0; n < GAP_AFTER; n++) begin
+      if (after_gap[n] !== reference[n])
+        fail($sformatf("run gap: bin %0d after the gap scored %h, %h after a core reset", n, after_gap[n], reference[n]));
+    end
+    note("run gap done");
   endtask
