@@ -424,7 +424,8 @@ are not 0 is unmapped. A write is accepted when both ``s_axi_awvalid`` and ``s_a
 and then ``s_axi_awready`` and ``s_axi_wready`` rise together for one ``axi_clk`` cycle. The slave
 serves one access at a time. When a read and a write both wait, the write goes first if no access
 has been served since the AXI reset or if the last access served was a read, and the read goes
-first otherwise. ``BRESP`` and ``RRESP`` are OKAY (0) or SLVERR (2).
+first otherwise. ``BRESP`` and ``RRESP`` are OKAY (0) or SLVERR (2), and a read answered with
+SLVERR returns 0 in ``s_axi_rdata``.
 
 ``wstrb`` applies per byte to registers and to the weight staging register, so ``CTRL``,
 ``SHIFT_IN``, ``SHIFT_HID`` and ``SHIFT_OUT`` change only when ``wstrb[0]`` is 1 and each byte of

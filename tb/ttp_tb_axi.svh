@@ -261,6 +261,10 @@
           (s_axi_rvalid !== 1'b1 || s_axi_rresp !== previous_rresp || s_axi_rdata !== previous_rdata))
         fail("rvalid dropped or rdata/rresp changed before rready");
 
+      // Read data 0 with every SLVERR
+      if (s_axi_rvalid === 1'b1 && s_axi_rresp === RESP_SLVERR && s_axi_rdata !== 32'h0)
+        fail($sformatf("rdata %h with SLVERR, expected 0", s_axi_rdata));
+
       // No transfer while the core is in reset
       in_core_reset = core_reset_edge >= 0 && next_edge >= core_reset_edge + 8 &&
                       (core_release_edge < core_reset_edge || next_edge <= core_release_edge + 2);

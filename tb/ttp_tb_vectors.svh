@@ -221,7 +221,40 @@
 
   task automatic run_vectors(input string run);
     play_run(run);
-    if (run == "workload") report_throughput();
+    if (run == "workload") begin
+      report_throughput();
+      if (vectors_loaded) check_old_accept();
+    end
+  endtask
+
+  // An accept for a whole window that closed long ago is late, whatever its age
+  // The accept comes 32 cycles past a multiple of 128 after the close, so an age count that wraps
+  // instead of saturating at its 7 bits would take it as fresh.
+  task automatic check_old_accept();
+    logic [15:0] last_bin;
+    logic [31:0] late;
+    logic [31:0] taken;
+    longint close_edge;
+
+    last_bin = '0;
+    close_edge = -1;
+    for (int n = 0; n < stimulus_count; n++)
+      if (stimulus_memory[n + 1][404] && stimulus_memory[n + 1][403:400] == 4'd15) begin
+        last_bin = stimulus_memory[n + 1][399:384];
+        close_edge = cycle_zero + n;
+      end
+    wait_cycles(700);
+    read_value(ADDR_ACCEPT_LATE, late);
+    read_value(ADDR_ACCEPT_TAKEN, taken);
+    do @(tick); while ((next_edge - close_edge) % 128 != 32);
+    note($sformatf("accept for bin %h, %0d cycles after its close", last_bin, next_edge - close_edge));
+    accept_bin = last_bin;
+    accept_valid = 1'b1;
+    @(tick);
+    accept_valid = 1'b0;
+    wait_cycles(40);
+    read_expect(ADDR_ACCEPT_LATE, late + 32'h1);
+    read_expect(ADDR_ACCEPT_TAKEN, taken);
   endtask
 
   task automatic report_throughput();
