@@ -252,24 +252,29 @@
   endtask
 
   // Write every table entry of every tile, then read each back
-  // All writes go first, so a write that also lands on a second entry shows in that
-  // entry's read-back.
+  // All writes go first, so a write that also lands on a second entry shows in that entry's
+  // read-back. One pass writes the entries upwards and one downwards, since a stray write is
+  // hidden when the entry it hits is written after it.
   task automatic check_every_table_entry();
     logic [4:0] written [8][LAYER_GROUPS][64];
+    int entry;
 
-    note("config: every table entry written and read back");
-    for (int tile = 0; tile < 8; tile++) begin
-      for (int group = 0; group < LAYER_GROUPS; group++) begin
-        for (int entry = 0; entry < 64; entry++) begin
-          written[tile][group][entry] = random32() & 5'h1F;
-          write_expect(table_address(3'(tile), 3'(group), 6'(entry)), 32'(written[tile][group][entry]));
+    for (int pass = 0; pass < 2; pass++) begin
+      note($sformatf("config: every table entry written and read back, pass %0d", pass));
+      for (int tile = 0; tile < 8; tile++) begin
+        for (int group = 0; group < LAYER_GROUPS; group++) begin
+          for (int step = 0; step < 64; step++) begin
+            entry = pass == 0 ? step : 63 - step;
+            written[tile][group][entry] = random32() & 5'h1F;
+            write_expect(table_address(3'(tile), 3'(group), 6'(entry)), 32'(written[tile][group][entry]));
+          end
         end
       end
-    end
-    for (int tile = 0; tile < 8; tile++) begin
-      for (int group = 0; group < LAYER_GROUPS; group++) begin
-        for (int entry = 0; entry < 64; entry++) begin
-          read_expect(table_address(3'(tile), 3'(group), 6'(entry)), 32'(written[tile][group][entry]), 32'h1F);
+      for (int tile = 0; tile < 8; tile++) begin
+        for (int group = 0; group < LAYER_GROUPS; group++) begin
+          for (int step = 0; step < 64; step++) begin
+            read_expect(table_address(3'(tile), 3'(group), 6'(step)), 32'(written[tile][group][step]), 32'h1F);
+          end
         end
       end
     end
