@@ -14,6 +14,7 @@ bench-first        top      RTL bench   n/a        n/a        n/a        n/a    
 top-place-1        top      placement   -63.3      -1,319.6   -5.9       0         n/a    5,674.4       24b5c69
 top-place-2        top      placement   +57.3      0          -6.5       0         n/a    5,728.2       33b2870
 top-scan-ends      top      placement   +32.2      0          -6.5       0         n/a    5,770.5       95b0397
+mutants-1          top      RTL bench   n/a        n/a        n/a        n/a       n/a    n/a           74b1890
 =================  =======  ==========  =========  =========  =========  ========  =====  ============  =====================
 
 DRC counts come with detailed routing, which no run has reached yet.

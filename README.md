@@ -23,7 +23,7 @@ full sign-off runs and the leakage ECO are not done yet.
 | Target (specification) | Measured | Run |
 |---|---|---|
 | core_clk 889 ps at SS, placed setup slack no worse than -45 ps (tile) | +38.8 ps, TNS 0 | runs/tile-place-1.rst |
-| the same (top, tiles as blocks) | +57.3 ps, TNS 0 | runs/top-place-2.rst |
+| the same (top, tiles as blocks) | +32.2 ps, TNS 0 | runs/top-scan-ends.rst |
 | Throughput at most 16 cycles a bin | 16.000 (bench workload run) | `signoff run --only bench`, commit b9eb4fa |
 | At most 11 cycles from the hit input register to the gated sums | 8 cycles (by design) | doc/specification.rst, Pipeline |
 | Tile routed utilization 58 % | 57.8 % foreseen, 53.2 % placed | runs/tile-place-1.rst |
@@ -40,14 +40,20 @@ full sign-off runs and the leakage ECO are not done yet.
 
 Open items are listed in `signoff/pending` once a full sign-off run exists. Known now:
 
-- The sign-off mutants check does not run yet on either level (the design as the mutation
-  reader writes it does not reproduce the first decision of the workload run; under study).
+- Mutants pass at both levels with survivors left (top 26 of 30 overall and 16 of 20 in control
+  logic at commit 74b1890; tile 30 of 30 and 17 of 20). The survivors and the tests that would
+  catch them are listed in runs/mutants-1.rst.
 - Coverage is not in CI yet; it joins at RTL freeze.
 - Placement hold is -9.1 ps (tile) and -6.5 ps (top) before any hold repair.
 - The west-end logic (configuration slave, readout engine) is placed in the middle columns, not
   at the west end that the plan draws, because every fence tried made timing and congestion worse.
+- The receiver may hold `rd_ready` low for about 51 cycles in one stretch at the accept age limit,
+  below the plan's "about 64", because an overrun is flagged when the slot's tag changes.
+- The tile's timing view at the top is one slow-corner model written before the tile's clock
+  tree, so the top's early checks do not judge paths through the tiles.
 - The locked planned cell counts (48,000 for the tile, 36,000 for the top) are twice the
   specification's estimates of 24,000 and 18,000.
+- CI takes about 25 minutes, against an aim of 20; the top's mutants take 15 of them.
 
 ## Using the repository
 
