@@ -367,7 +367,8 @@ Handshake
 ---------
 
 A beat is transferred at an edge where ``rd_valid`` and ``rd_ready`` are both 1. While
-``rd_valid`` is 1 and ``rd_ready`` is 0, ``rd_data`` and ``rd_last`` hold. With normal framing and
+``rd_valid`` is 1 and ``rd_ready`` is 0, ``rd_data`` and ``rd_last`` hold. ``rd_data`` has no reset
+and means nothing while ``rd_valid`` is 0, so it is unknown after power-up until the first beat. With normal framing and
 ``rd_ready`` held at 1, the packet goes out at one beat per cycle, except that ``rd_valid`` can
 fall for one cycle where a row read meets a history write, because writes have priority. With
 framing errors the writer can use consecutive cycles and the gaps can be longer.
