@@ -14,6 +14,7 @@ ttp_tile_short := tile
 ttp_tile_rtl := rtl/ttp_pkg.sv rtl/ttp_clock_gate.sv $(sort $(wildcard rtl/ttp_tile_*.sv)) rtl/ttp_tile.sv
 ttp_tile_macro_libs :=
 ttp_tile_macro_lefs :=
+ttp_tile_macro_gds :=
 ttp_tile_black_boxes :=
 
 # Stamps
@@ -28,11 +29,19 @@ endef
 .PHONY: FORCE synth floorplan place
 FORCE:
 
+# Kit layouts for the GDS merge
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+gds_merge = $(KLAYOUT_PYTHON) scripts/gds_merge.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(foreach lef,$(KIT_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS) $(MACRO_GDS),--gds $(gds))
+
 # Stages of one level
 define level_rules
 $(1)_dir := $(BUILD)/$(1)
 $(1)_sdc := constraints/$(1)_func.sdc
 $(1)_layout := flow/libraries.tcl flow/dont_use.tcl flow/checks.tcl flow/$$($(1)_short)/settings.tcl
+$(1)_corner_layout := flow/corners.tcl flow/dont_use.tcl flow/checks.tcl flow/$$($(1)_short)/settings.tcl
 
 $$($(1)_dir)/synth.sha: FORCE
 	$$(call stamp,$$($(1)_rtl) $$($(1)_sdc) tools/synth.tcl tools/flow.mk)
@@ -83,6 +92,93 @@ $$($(1)_dir)/equiv/report.json: $$($(1)_dir)/place/placed.def
 	@echo "equiv: $(1)"
 	@$$(call equivalence,$(1),$$($(1)_dir)/synth/files.f,$$($(1)_dir)/place/placed.v,$$($(1)_dir)/equiv)
 
+# Clock tree, routing and final timing, with the slow and fast corners loaded together
+$$($(1)_dir)/cts.sha: $$($(1)_dir)/place/placed.def FORCE
+	$$(call stamp,$$($(1)_dir)/place/placed.odb $$($(1)_sdc) $$($(1)_corner_layout) flow/$$($(1)_short)/cts.tcl tools/flow.mk)
+
+$$($(1)_dir)/cts/cts.def $$($(1)_dir)/route/route.def $$($(1)_dir)/final/final.def: MACRO_LIBS = $$($(1)_macro_libs)
+$$($(1)_dir)/cts/cts.def $$($(1)_dir)/route/route.def $$($(1)_dir)/final/final.def: MACRO_LEFS = $$($(1)_macro_lefs)
+$$($(1)_dir)/cts/cts.def: $$($(1)_dir)/cts.sha
+	@echo "cts: $(1)"
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@FLOW_TOP=$(1) FLOW_DB=$$($(1)_dir)/place/placed.odb FLOW_SDC=$$($(1)_sdc) \
+		$$(call layout,flow/$$($(1)_short)/cts.tcl,$$(@D),cts) || (tail -20 $$(@D)/cts.log; exit 1)
+	@grep -h "^cts" $$(@D)/cts.log
+
+$$($(1)_dir)/route.sha: $$($(1)_dir)/cts/cts.def FORCE
+	$$(call stamp,$$($(1)_dir)/cts/cts.odb $$($(1)_sdc) $$($(1)_corner_layout) flow/$$($(1)_short)/route.tcl tools/flow.mk)
+
+$$($(1)_dir)/route/route.def: $$($(1)_dir)/route.sha
+	@echo "route: $(1)"
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@FLOW_TOP=$(1) FLOW_DB=$$($(1)_dir)/cts/cts.odb FLOW_SDC=$$($(1)_sdc) \
+		$$(call layout,flow/$$($(1)_short)/route.tcl,$$(@D),route) || (tail -20 $$(@D)/route.log; exit 1)
+	@grep -h "^route" $$(@D)/route.log
+
+$$($(1)_dir)/final.sha: $$($(1)_dir)/route/route.def FORCE
+	$$(call stamp,$$($(1)_dir)/route/route.odb $$($(1)_sdc) $$($(1)_corner_layout) flow/$$($(1)_short)/final.tcl tools/flow.mk)
+
+$$($(1)_dir)/final/final.def: $$($(1)_dir)/final.sha
+	@echo "final: $(1)"
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@FLOW_TOP=$(1) FLOW_DB=$$($(1)_dir)/route/route.odb FLOW_SDC=$$($(1)_sdc) \
+		$$(call layout,flow/$$($(1)_short)/final.tcl,$$(@D),final) || (tail -20 $$(@D)/final.log; exit 1)
+	@grep -h "^final" $$(@D)/final.log
+
+# GDS and pictures of the routed level
+$$($(1)_dir)/gds.sha: $$($(1)_dir)/final/final.def FORCE
+	$$(call stamp,$$< $$($(1)_macro_lefs) $$($(1)_macro_gds) scripts/gds_merge.py)
+
+$$($(1)_dir)/final.def: $$($(1)_dir)/gds.sha
+	@cp $$($(1)_dir)/final/final.def $$@
+
+$$($(1)_dir)/final.gds: MACRO_LEFS = $$($(1)_macro_lefs)
+$$($(1)_dir)/final.gds: MACRO_GDS = $$($(1)_macro_gds)
+$$($(1)_dir)/final.gds: $$($(1)_dir)/final.def
+	@echo "gds: $(1)"
+	@$$(gds_merge) --def $$< --top $(1) --out $$@.new > $$($(1)_dir)/final/gds_merge.log 2>&1 \
+		|| (tail -20 $$($(1)_dir)/final/gds_merge.log; exit 1)
+	@grep -h "^gds merge" $$($(1)_dir)/final/gds_merge.log
+	@mv $$@.new $$@
+
+$$($(1)_dir)/final/routed.png: $$($(1)_dir)/final.def flow/picture.tcl
+	@echo "picture: $(1) routed"
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$$($(1)_macro_lefs)" FLOW_DEF=$$< FLOW_IMAGE=$$@ \
+		FLOW_SMALL_IMAGE=$$(@D)/routed_small.png QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(LAYOUT_THREADS) -no_init -no_splash -gui -exit flow/picture.tcl > $$(@D)/picture.log 2>&1 \
+		|| (tail -20 $$(@D)/picture.log; exit 1)
+
+# Hand-off views
+# Each timing model is written in a session with its corner alone, since a session with several gives every
+# model the slow corner's clock to output.
+$(1)_views := $$($(1)_dir)/views
+$(1)_view_corners := ss tt ff
+
+$$($(1)_dir)/views.sha: $$($(1)_dir)/final.gds FORCE
+	$$(call stamp,$$($(1)_dir)/final/final.odb $$($(1)_dir)/final/$(1).spef $$($(1)_dir)/final/$(1).v \
+		$$($(1)_dir)/final.gds $$($(1)_dir)/place/scan_chains.txt $$($(1)_sdc) $$($(1)_layout) \
+		flow/$$($(1)_short)/views.tcl flow/$$($(1)_short)/abstract.tcl tools/flow.mk)
+
+$$($(1)_views)/$(1).sdc: $$($(1)_dir)/views.sha
+	@echo "views: $(1)"
+	@rm -rf $$(@D) && mkdir -p $$(@D)/logs
+	@cp $$($(1)_dir)/final.gds $$(@D)/$(1).gds
+	@cp $$($(1)_dir)/final/$(1).v $$($(1)_dir)/final/$(1).spef $$($(1)_dir)/place/scan_chains.txt $$(@D)/
+	@FLOW_TOP=$(1) FLOW_DB=$$($(1)_dir)/final/final.odb \
+		$$(call layout,flow/$$($(1)_short)/abstract.tcl,$$(@D),logs/abstract) || (tail -20 $$(@D)/logs/abstract.log; exit 1)
+	@grep -h "^views:" $$(@D)/logs/abstract.log
+	@grep -v '^\s*set_driving_cell' $$($(1)_sdc) > $$@.new
+	@mv $$@.new $$@
+
+$$($(1)_views)/$(1)_%.lib: MACRO_LIBS = $$($(1)_macro_libs)
+$$($(1)_views)/$(1)_%.lib: MACRO_LEFS = $$($(1)_macro_lefs)
+$$($(1)_views)/$(1)_%.lib: $$($(1)_views)/$(1).sdc
+	@echo "views: $(1) $$*"
+	@FLOW_TOP=$(1) FLOW_CORNER=$$(subst ss,SS,$$(subst tt,TT,$$(subst ff,FF,$$*))) FLOW_DB=$$($(1)_dir)/final/final.odb \
+		FLOW_SDC=$$< FLOW_SPEF=$$(@D)/$(1).spef \
+		$$(call layout,flow/$$($(1)_short)/views.tcl,$$(@D),logs/views_$$*) || (tail -20 $$(@D)/logs/views_$$*.log; exit 1)
+	@grep -h "^views" $$(@D)/logs/views_$$*.log
+
 $$($(1)_short)-synth: $$($(1)_dir)/synth/$(1).v
 $$($(1)_short)-floorplan: $$($(1)_dir)/floorplan/floorplan.odb
 $$($(1)_short)-place: $$($(1)_dir)/place/placed.def
@@ -91,8 +187,14 @@ $$($(1)_short)-check: $$($(1)_dir)/place/check.txt
 $$($(1)_short)-equiv: $$($(1)_dir)/equiv/report.json
 $$($(1)_short)-early: $$($(1)_dir)/place/placed.def
 	signoff run signoff/$(1).toml --early $$< --out $$($(1)_dir)/early
+$$($(1)_short)-cts: $$($(1)_dir)/cts/cts.def
+$$($(1)_short)-route: $$($(1)_dir)/route/route.def
+$$($(1)_short)-final: $$($(1)_dir)/final.gds $$($(1)_dir)/final/routed.png
+$$($(1)_short)-views: $$(foreach corner,$$($(1)_view_corners),$$($(1)_views)/$(1)_$$(corner).lib)
+$$($(1)_short): $$($(1)_short)-final $$($(1)_short)-views
 .PHONY: $$($(1)_short)-synth $$($(1)_short)-floorplan $$($(1)_short)-place $$($(1)_short)-picture \
-	$$($(1)_short)-check $$($(1)_short)-equiv $$($(1)_short)-early
+	$$($(1)_short)-check $$($(1)_short)-equiv $$($(1)_short)-early $$($(1)_short)-cts $$($(1)_short)-route \
+	$$($(1)_short)-final $$($(1)_short)-views $$($(1)_short)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -127,3 +229,6 @@ tile-vt: $(BUILD)/ttp_tile/place/placed.def
 top-vt: $(BUILD)/ttp_top/place/placed.def
 	@$(PYTHON) scripts/vt_mix.py $< --level ttp_top --max-slvt 25 --min-rvt 35
 .PHONY: tile-vt top-vt
+
+# Simulation checks: scan flush, four-state reset and latency
+include tools/sim.mk

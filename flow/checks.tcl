@@ -1,4 +1,4 @@
-# Placement gate checks
+# Layout checks and clock reports
 
 # Read the constraints and stop on gaps
 # The reader only warns on a query that finds nothing and goes on, so its report is kept and every line that
@@ -115,4 +115,97 @@ proc check_supplies {} {
         error "checks: [llength $faults] supply pins off their rail:\n[join [lrange $faults 0 19] \n]"
     }
     puts "checks: $pins supply pins on VDD and VSS"
+}
+
+# Report the clock tree at every loaded corner
+# A register's arrival is taken midway between its early and late arrival, and skew is the spread of these, so
+# clock gates count as no sinks. Port registers are those that a data input reaches or that reach an output, scan
+# ends included. scan_en and test_mode reach every flop and are left out.
+proc report_clock_tree {stage clock} {
+    set sinks {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set outputs [get_pins -of_objects [$pin instance] -filter "direction == output"]
+        if {1 in [lmap out $outputs {sta::is_clock $out}]} continue
+        lappend sinks $pin
+    }
+    if {[llength $sinks] == 0} {
+        error "checks: $clock reaches no registers"
+    }
+    set sources {}
+    foreach other [all_clocks] {
+        lappend sources {*}[lmap source [get_property $other sources] {get_full_name $source}]
+    }
+    set inputs {}
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_name $port] in [concat scan_en test_mode $sources]} continue
+        lappend inputs $port
+    }
+    set port_cells {}
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+            [get_fanin -to [get_ports -filter "direction == output"] -startpoints_only -only_cells]] {
+        dict set port_cells [get_full_name $cell] 1
+    }
+    set head "($clock ^) r "
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set arrivals {}
+        set port_arrivals {}
+        foreach pin $sinks {
+            with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+            set at [string first $head $text]
+            if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+                error "checks: no arrival of $clock at [get_full_name $pin] at $corner"
+            }
+            set arrival [expr {($early + $late) / 2.0}]
+            lappend arrivals $arrival
+            if {[dict exists $port_cells [get_full_name [$pin instance]]]} {
+                lappend port_arrivals $arrival
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set first [tcl::mathfunc::min {*}$arrivals]
+        set last [tcl::mathfunc::max {*}$arrivals]
+        set offsets [lmap arrival $port_arrivals {expr {$arrival - $mean}}]
+        puts [format "%s: %s at %s, %d registers, insertion %.1f to %.1f ps, skew %.1f ps, mean %.1f ps; %d port registers %+.1f to %+.1f ps from the mean" \
+            $stage $clock $corner [llength $arrivals] $first $last [expr {$last - $first}] $mean \
+            [llength $port_arrivals] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+    set slew 0.0
+    foreach pin $sinks {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    puts [format "%s: %s clock pin slew at most %.1f ps over the loaded corners" $stage $clock $slew]
+}
+
+# Stop on a scan enable without a buffer tree
+proc check_scan_enable {port limit} {
+    set endpoints [get_fanout -from [get_ports $port] -endpoints_only]
+    set ends {}
+    foreach pin $endpoints {
+        dict set ends [get_full_name [$pin instance]] 1
+    }
+    set nets [list [get_nets -of_objects [get_ports $port]]]
+    foreach cell [get_fanout -from [get_ports $port] -only_cells] {
+        if {[get_full_name $cell] eq "" || [dict exists $ends [get_full_name $cell]]} continue
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+    set largest 0
+    foreach net $nets {
+        set largest [expr {max($largest, [llength [get_pins -of_objects $net -filter "direction == input"]])}]
+    }
+    puts "checks: $port reaches [llength $endpoints] pins over [llength $nets] nets, largest fanout $largest"
+    if {$largest > $limit} {
+        error "checks: a net behind $port drives $largest pins, over $limit"
+    }
+}
+
+# Stop on any violation in a router report
+proc check_router_violations {path} {
+    set report [open $path]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    puts "checks: $violations router violations in [file tail $path]"
+    if {$violations > 0} {
+        error "checks: $violations router violations, listed in $path"
+    }
 }

@@ -27,6 +27,11 @@ write_db $out/stitched.odb
 # The scan inputs and outputs of unstitched chains are untimed, so endpoints are judged once the chains are whole.
 check_constrained_endpoints
 
+# Buffer the ports
+# Every port that switches meets one buffer, which the level above sees as its load or driver. The chains must
+# be stitched first, since the scan outputs get their drivers there.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
