@@ -201,6 +201,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Top level stages, with the tiles as hard blocks
 include tools/top.mk
 
+# The project's own sign-off scripts: flat timing, clocks, layout figures, Vt mix and leakage
+include tools/checks.mk
+
 # All levels
 synth: $(foreach level,$(LEVELS),$($(level)_short)-synth)
 floorplan: $(foreach level,$(LEVELS),$($(level)_short)-floorplan)
