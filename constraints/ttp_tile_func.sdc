@@ -6,9 +6,8 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Test controls
-# Hold scan_en and test_mode low so that only mission paths are timed. Shift paths are timed by the shift mode.
+# Hold scan_en low so that only mission paths are timed. Shift paths are timed by the shift mode.
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -45,7 +44,7 @@ set_output_delay {*}$outside -max $tile_max $sum_outputs
 set_output_delay {*}$outside -min $tile_min $sum_outputs
 
 # Scan ports
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $tile_max $test_inputs
 set_input_delay {*}$outside -min $tile_min $test_inputs
 set_output_delay {*}$outside -max $tile_max [get_ports {scan_out[*]}]

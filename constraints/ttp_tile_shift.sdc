@@ -6,9 +6,8 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Test controls
-# Hold scan_en and test_mode high so that every flop shifts and every clock gate is open.
+# Hold scan_en high so that every flop shifts and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -28,7 +27,7 @@ set shift_max 2000
 set shift_min 0
 
 # Scan ports
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $shift_max $test_inputs
 set_input_delay {*}$outside -min $shift_min $test_inputs
 set_output_delay {*}$outside -max $shift_max [get_ports {scan_out[*]}]

@@ -684,10 +684,10 @@ the Gila-TTP specification, Tile port budgets.
      - out
      - 60
      - sub-sector *s* (0 to 3) at bits [15s+14:15s], signed
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
-     - 1 each
-     - scan shift enable, test mode
+     - 1
+     - scan shift enable, also the clock gates' test enable
    * - ``scan_in``
      - in
      - 6

@@ -144,13 +144,16 @@ foreach chain $chains input $inputs output $outputs {
 
     set inverted [expr {[llength $chain] % 2}]
     if {$inverted} {
+        # Name the inverter by the chain number alone, since a bracket in a made-up name is escaped differently
+        # by the parasitics writer and the netlist reader, and the net would go without parasitics.
         set last [lindex $chain end]
-        set inverter [odb::dbInst_create $block $inverter_master "scan_out_inverter_[$output getName]"]
+        regexp {\[(\d+)\]} [$output getName] -> number
+        set inverter [odb::dbInst_create $block $inverter_master "scan_out_inverter_$number"]
         lassign [center $last] x y
         $inverter setLocation $x $y
         $inverter setPlacementStatus PLACED
         [$inverter findITerm A] connect $net
-        set net [odb::dbNet_create $block "scan_out_inverted_[$output getName]"]
+        set net [odb::dbNet_create $block "scan_out_inverted_$number"]
         [$inverter findITerm Y] connect $net
     }
     $output connect $net

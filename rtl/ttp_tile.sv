@@ -20,7 +20,6 @@ module ttp_tile
   output logic sum_valid,
   output logic [SUBSECTORS*WINDOW_W-1:0] sum_window,
   input  logic scan_en,
-  input  logic test_mode,
   input  logic [TILE_SCAN-1:0] scan_in,
   output logic [TILE_SCAN-1:0] scan_out
 );

@@ -292,7 +292,6 @@ module ttp_top
     .sum_valid(sum_valid[0]),
     .sum_window(sum_window[0*SUBSECTORS*WINDOW_W +: SUBSECTORS*WINDOW_W]),
     .scan_en(scan_en),
-    .test_mode(test_mode),
     .scan_in(scan_in[0*TILE_SCAN +: TILE_SCAN]),
     .scan_out(unused_tile_scan_out[0*TILE_SCAN +: TILE_SCAN])
   );
@@ -315,7 +314,6 @@ module ttp_top
     .sum_valid(sum_valid[1]),
     .sum_window(sum_window[1*SUBSECTORS*WINDOW_W +: SUBSECTORS*WINDOW_W]),
     .scan_en(scan_en),
-    .test_mode(test_mode),
     .scan_in(scan_in[1*TILE_SCAN +: TILE_SCAN]),
     .scan_out(unused_tile_scan_out[1*TILE_SCAN +: TILE_SCAN])
   );
@@ -338,7 +336,6 @@ module ttp_top
     .sum_valid(sum_valid[2]),
     .sum_window(sum_window[2*SUBSECTORS*WINDOW_W +: SUBSECTORS*WINDOW_W]),
     .scan_en(scan_en),
-    .test_mode(test_mode),
     .scan_in(scan_in[2*TILE_SCAN +: TILE_SCAN]),
     .scan_out(unused_tile_scan_out[2*TILE_SCAN +: TILE_SCAN])
   );
@@ -361,7 +358,6 @@ module ttp_top
     .sum_valid(sum_valid[3]),
     .sum_window(sum_window[3*SUBSECTORS*WINDOW_W +: SUBSECTORS*WINDOW_W]),
     .scan_en(scan_en),
-    .test_mode(test_mode),
     .scan_in(scan_in[3*TILE_SCAN +: TILE_SCAN]),
     .scan_out(unused_tile_scan_out[3*TILE_SCAN +: TILE_SCAN])
   );
@@ -384,7 +380,6 @@ module ttp_top
     .sum_valid(sum_valid[4]),
     .sum_window(sum_window[4*SUBSECTORS*WINDOW_W +: SUBSECTORS*WINDOW_W]),
     .scan_en(scan_en),
-    .test_mode(test_mode),
     .scan_in(scan_in[4*TILE_SCAN +: TILE_SCAN]),
     .scan_out(unused_tile_scan_out[4*TILE_SCAN +: TILE_SCAN])
   );
@@ -407,7 +402,6 @@ module ttp_top
     .sum_valid(sum_valid[5]),
     .sum_window(sum_window[5*SUBSECTORS*WINDOW_W +: SUBSECTORS*WINDOW_W]),
     .scan_en(scan_en),
-    .test_mode(test_mode),
     .scan_in(scan_in[5*TILE_SCAN +: TILE_SCAN]),
     .scan_out(unused_tile_scan_out[5*TILE_SCAN +: TILE_SCAN])
   );
@@ -430,7 +424,6 @@ module ttp_top
     .sum_valid(sum_valid[6]),
     .sum_window(sum_window[6*SUBSECTORS*WINDOW_W +: SUBSECTORS*WINDOW_W]),
     .scan_en(scan_en),
-    .test_mode(test_mode),
     .scan_in(scan_in[6*TILE_SCAN +: TILE_SCAN]),
     .scan_out(unused_tile_scan_out[6*TILE_SCAN +: TILE_SCAN])
   );
@@ -453,7 +446,6 @@ module ttp_top
     .sum_valid(sum_valid[7]),
     .sum_window(sum_window[7*SUBSECTORS*WINDOW_W +: SUBSECTORS*WINDOW_W]),
     .scan_en(scan_en),
-    .test_mode(test_mode),
     .scan_in(scan_in[7*TILE_SCAN +: TILE_SCAN]),
     .scan_out(unused_tile_scan_out[7*TILE_SCAN +: TILE_SCAN])
   );

@@ -96,7 +96,6 @@ module scan_flush_tb;
     .sum_valid(),
     .sum_window(),
     .scan_en(scan_en),
-    .test_mode(test_mode),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
