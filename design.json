@@ -76,7 +76,9 @@
       "+test=incomplete_bin +seed=7",
       "+test=core_reset +seed=8",
       "+test=axi_reset +seed=9",
-      "+test=both_resets +seed=10"
+      "+test=both_resets +seed=10",
+      "+test=saturation +seed=11",
+      "+test=slots +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -39,3 +39,8 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain by a three-stage synchronizer"
+
+[[coverage.exclude]]
+module = "ttp_axi_slave"
+text = ["default: begin"]
+reason = "the AXI reset loads IDLE and every transition names one of the six state codes, so codes 6 and 7 come only from a random power-up state or a scan load, and the RTL has no scan chain (stitched after synthesis)"

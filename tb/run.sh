@@ -42,8 +42,8 @@ else
   runs=$all_runs
 fi
 
-build=build/tb/verilator
-logs=build/tb/logs
+build=build/bench/verilator
+logs=build/bench/logs
 mkdir -p "$build" "$logs"
 
 # Collect sources: the design's file list, the memory models, the clock-gate cell, the bench
@@ -65,9 +65,10 @@ sources=$build/sources.f
 } > "$sources"
 
 # Build once
-echo "build: verilator, 4 threads"
+threads=${BENCH_THREADS:-2}
+echo "build: verilator, $threads threads"
 start=$(date +%s)
-if ! verilator --binary --timing -j 4 --top-module ttp_tb -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "$threads" --top-module ttp_tb -Wno-fatal -Wno-lint -Wno-style \
      --timescale 1ns/1ps --x-assign unique --x-initial unique +incdir+tb \
      -Mdir "$build" -f "$sources" > "$logs/build.log" 2>&1; then
   echo "build: FAILED, see $logs/build.log"

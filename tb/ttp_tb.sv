@@ -17,11 +17,15 @@ module ttp_tb;
   localparam logic [15:0] ADDR_THRESHOLD = 16'h0010;
   localparam logic [15:0] ADDR_INFO = 16'h0014;
   localparam logic [15:0] ADDR_COUNTERS = 16'h0100;
+  localparam logic [15:0] ADDR_FRAMING_ERRORS = 16'h0100;
   localparam logic [15:0] ADDR_HODO_MISSING = 16'h0104;
   localparam logic [15:0] ADDR_HODO_DROPPED = 16'h0108;
+  localparam logic [15:0] ADDR_CLASS_DROPPED = 16'h010C;
   localparam logic [15:0] ADDR_ACCEPT_TAKEN = 16'h0110;
+  localparam logic [15:0] ADDR_ACCEPT_BUSY = 16'h0114;
   localparam logic [15:0] ADDR_ACCEPT_INCOMPLETE = 16'h0118;
   localparam logic [15:0] ADDR_ACCEPT_LATE = 16'h011C;
+  localparam logic [15:0] ADDR_READOUT_OVERRUNS = 16'h0120;
   localparam int COUNTERS = 9;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -142,6 +146,8 @@ module ttp_tb;
   `include "ttp_tb_vectors.svh"
   `include "ttp_tb_resets.svh"
   `include "ttp_tb_hodoscope.svh"
+  `include "ttp_tb_saturation.svh"
+  `include "ttp_tb_slots.svh"
 
   // Select and run the test
   initial begin : main
@@ -171,6 +177,8 @@ module ttp_tb;
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "both_resets": run_both_resets();
+      "saturation": run_saturation();
+      "slots": run_slots();
       default: fail($sformatf("unknown test '%s'", name));
     endcase
 

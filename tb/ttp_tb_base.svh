@@ -91,7 +91,7 @@
   endtask
 
   // Output checker modes
-  typedef enum int {CHECK_IGNORE, CHECK_QUIET, CHECK_VECTOR} check_mode_t;
+  typedef enum int {CHECK_IGNORE, CHECK_QUIET, CHECK_VECTOR, CHECK_BENCH} check_mode_t;
   check_mode_t decision_mode = CHECK_IGNORE;
   check_mode_t readout_mode = CHECK_IGNORE;
 

@@ -122,6 +122,7 @@
   logic [15:0] logged_bin [LOG_DEPTH];
   logic [15:0] logged_score [LOG_DEPTH];
   logic logged_trigger [LOG_DEPTH];
+  longint logged_edge [LOG_DEPTH];
   int logged_count = 0;
 
   // Decisions
@@ -133,6 +134,7 @@
       logged_bin[logged_count] = dec_bin;
       logged_score[logged_count] = dec_score;
       logged_trigger[logged_count] = dec_trigger;
+      logged_edge[logged_count] = next_edge - 1;
       logged_count++;
     end
     if (known_core && dec_valid === 1'b0 && (dec_trigger !== 1'b0 || dec_score !== '0 || dec_bin !== '0))
@@ -161,10 +163,149 @@
     end
   end
 
-  // Readout receiver: drives rd_ready with the packet's throttle and checks every beat
+  // Receiver throttle, loaded after a beat that a packet names
   int throttle_left = 0;
   bit random_rd_ready = 1'b0;
 
+  // Layers as driven at the hit pins, kept by bin number for the packets that the bench builds
+  // itself. The ring is twice as deep as the history, so a row is still here when its beat
+  // arrives at the receiver.
+  logic [383:0] driven_codes [64][16];
+  logic [15:0] driven_bin [64];
+  logic [15:0] driven_mask [64];
+
+  always @(tick) begin : hit_recorder
+    logic [5:0] slot;
+
+    #0.001;
+    if (hit_valid === 1'b1) begin
+      slot = hit_bin[5:0];
+      if (driven_bin[slot] !== hit_bin || hit_layer == 4'd0) begin
+        driven_bin[slot] = hit_bin;
+        driven_mask[slot] = '0;
+      end
+      driven_mask[slot][hit_layer] = 1'b1;
+      driven_codes[slot][hit_layer] = {hit_code[7], hit_code[6], hit_code[5], hit_code[4],
+                                       hit_code[3], hit_code[2], hit_code[1], hit_code[0]};
+    end
+  end
+
+  // Packets expected by the bench's own cases, each with the edge from which its header is valid
+  localparam int BENCH_PACKETS = 40;
+  logic [15:0] bench_packet_bin [BENCH_PACKETS];
+  logic [15:0] bench_packet_sequence [BENCH_PACKETS];
+  longint bench_packet_edge [BENCH_PACKETS];
+  int bench_packet_stall_after [BENCH_PACKETS];
+  int bench_packet_stall [BENCH_PACKETS];
+  int bench_packets_expected = 0;
+  int bench_packets_seen = 0;
+  int bench_beat = 0;
+  bit bench_header_valid = 1'b0;
+  bit bench_valid_low = 1'b0;
+
+  function automatic void clear_bench_packets();
+    bench_packets_expected = 0;
+    bench_packets_seen = 0;
+    bench_beat = 0;
+    bench_header_valid = 1'b0;
+    bench_valid_low = 1'b0;
+  endfunction
+
+  function automatic void expect_bench_packet(input logic [15:0] bin, input logic [15:0] sequence_number,
+                                              input longint header_edge, input int stall_after = 0,
+                                              input int stall_cycles = 0);
+    if (bench_packets_expected >= BENCH_PACKETS) begin
+      fail("too many bench packets expected");
+      return;
+    end
+    bench_packet_bin[bench_packets_expected] = bin;
+    bench_packet_sequence[bench_packets_expected] = sequence_number;
+    bench_packet_edge[bench_packets_expected] = header_edge;
+    bench_packet_stall_after[bench_packets_expected] = stall_after;
+    bench_packet_stall[bench_packets_expected] = stall_cycles;
+    bench_packets_expected++;
+  endfunction
+
+  // Build beat k of a bench packet from the driven layers
+  function automatic logic [127:0] bench_packet_beat(input int packet, input int beat);
+    logic [15:0] newest;
+    logic [15:0] bin;
+    logic [7:0] incomplete;
+    int data;
+    int layer;
+
+    newest = bench_packet_bin[packet];
+    if (beat == 0) return {96'd0, bench_packet_sequence[packet], newest};
+    if (beat == 385) begin
+      for (int i = 0; i < 8; i++) begin
+        bin = newest - 16'd7 + 16'(i);
+        incomplete[i] = driven_bin[bin[5:0]] !== bin || driven_mask[bin[5:0]] !== 16'hFFFF;
+      end
+      return {103'd0, incomplete, 1'b0, newest};
+    end
+    data = beat - 1;
+    bin = newest - 16'd7 + 16'(data / 48);
+    layer = (data % 48) / 3;
+    if (driven_bin[bin[5:0]] !== bin || driven_mask[bin[5:0]][layer] !== 1'b1) return '0;
+    return driven_codes[bin[5:0]][layer][128 * (data % 3) +: 128];
+  endfunction
+
+  // Header from edge t + 4, then one beat a cycle with at most one-cycle gaps while rd_ready stays 1
+  function automatic void check_bench_timing();
+    int packet;
+
+    packet = bench_packets_seen;
+    if (packet >= bench_packets_expected) return;
+    if (bench_beat == 0 && !bench_header_valid) begin
+      if (rd_valid === 1'b1) begin
+        bench_header_valid = 1'b1;
+        bench_valid_low = 1'b0;
+        if (next_edge - 1 != bench_packet_edge[packet])
+          fail($sformatf("bench packet %0d for bin %h: header valid from edge %0d, expected %0d",
+                         packet, bench_packet_bin[packet], next_edge - 1, bench_packet_edge[packet]));
+      end else if (next_edge - 1 > bench_packet_edge[packet]) begin
+        fail($sformatf("bench packet %0d for bin %h: no header by edge %0d", packet, bench_packet_bin[packet],
+                       bench_packet_edge[packet]));
+        bench_header_valid = 1'b1;
+      end
+      return;
+    end
+    if (bench_packet_stall[packet] == 0 && rd_valid !== 1'b1) begin
+      if (bench_valid_low)
+        fail($sformatf("bench packet %0d: rd_valid low for two cycles after beat %0d with rd_ready held at 1",
+                       packet, bench_beat));
+      bench_valid_low = 1'b1;
+    end else begin
+      bench_valid_low = 1'b0;
+    end
+  endfunction
+
+  function automatic void check_bench_beat();
+    int packet;
+    logic [127:0] expected;
+
+    packet = bench_packets_seen;
+    if (packet >= bench_packets_expected) begin
+      fail($sformatf("extra readout beat: rd_data %h", rd_data));
+      return;
+    end
+    expected = bench_packet_beat(packet, bench_beat);
+    if (rd_data !== expected)
+      fail($sformatf("bench packet %0d for bin %h beat %0d: rd_data %h, expected %h",
+                     packet, bench_packet_bin[packet], bench_beat, rd_data, expected));
+    if (rd_last !== (bench_beat == 385))
+      fail($sformatf("bench packet %0d beat %0d: rd_last %b", packet, bench_beat, rd_last));
+    if (bench_beat + 1 == bench_packet_stall_after[packet] && bench_packet_stall[packet] != 0)
+      throttle_left = bench_packet_stall[packet];
+    bench_beat++;
+    if (bench_beat == 386) begin
+      bench_beat = 0;
+      bench_header_valid = 1'b0;
+      bench_packets_seen++;
+    end
+  endfunction
+
+  // Readout receiver: drives rd_ready with the packet's throttle and checks every beat
   always @(tick) begin : readout_receiver
     static logic previous_stall = 1'b0;
     static logic [127:0] previous_data = '0;
@@ -194,9 +335,12 @@
       previous_data = rd_data;
       previous_last = rd_last;
 
+      if (readout_mode == CHECK_BENCH) check_bench_timing();
       if (rd_valid === 1'b1 && rd_ready) begin
         if (readout_mode == CHECK_QUIET) begin
           fail("unexpected readout beat");
+        end else if (readout_mode == CHECK_BENCH) begin
+          check_bench_beat();
         end else if (packet_index >= packet_count) begin
           fail($sformatf("extra readout beat (packet %0d, only %0d expected)", packet_index, packet_count));
         end else begin

@@ -78,6 +78,44 @@
   localparam int KIND_REGISTER_WRITE = 0;
   localparam int KIND_WEIGHT_READ = 1;
   localparam int KIND_WEIGHT_WRITE = 2;
+  localparam int KIND_TABLE_READ = 3;
+  localparam int ACCESS_KINDS = 4;
+
+  // A table entry with a known value, for reads cut by a reset
+  logic [4:0] probe_entry;
+
+  function automatic logic [15:0] access_address(input int kind);
+    case (kind)
+      KIND_REGISTER_WRITE: return ADDR_THRESHOLD;
+      KIND_TABLE_READ: return table_address(3'd2, 3'd1, 6'd17);
+      default: return weight_address(SPARE_BANK, SPARE_ROW, 2'd3);
+    endcase
+  endfunction
+
+  function automatic bit access_is_read(input int kind);
+    return kind == KIND_WEIGHT_READ || kind == KIND_TABLE_READ;
+  endfunction
+
+  function automatic int last_offset(input int kind);
+    case (kind)
+      KIND_REGISTER_WRITE: return 8;
+      KIND_TABLE_READ: return 16;
+      default: return 22;
+    endcase
+  endfunction
+
+  // Keep the loaded entry where a replay of the vectors follows
+  task automatic write_probe_entry(input bit keep);
+    logic [31:0] data;
+
+    if (keep) begin
+      read_value(access_address(KIND_TABLE_READ), data);
+      probe_entry = data[4:0];
+    end else begin
+      probe_entry = 5'(random32());
+      write_expect(access_address(KIND_TABLE_READ), 32'(probe_entry));
+    end
+  endtask
 
   // Core reset falling offset core cycles after the access is presented
   task automatic core_reset_across_access(input int kind, input int offset);
@@ -88,12 +126,12 @@
     logic [15:0] address;
 
     value = kind == KIND_REGISTER_WRITE ? (random32() & 32'hFFFF) | 32'h1 : random32();
-    address = kind == KIND_REGISTER_WRITE ? ADDR_THRESHOLD : weight_address(SPARE_BANK, SPARE_ROW, 2'd3);
+    address = access_address(kind);
     wait_axi_tick();
     fork
       begin
         wait_cycles(4);
-        if (kind == KIND_WEIGHT_READ) axi_read(address, data, response, completed, START_NOW);
+        if (access_is_read(kind)) axi_read(address, data, response, completed, START_NOW);
         else axi_write(address, value, 4'hF, response, completed, START_NOW);
       end
       begin
@@ -104,7 +142,7 @@
     wait_cycles(8);
 
     note($sformatf("core reset %0d cycles after access kind %0d: response %b, handshake edge %0d, reset edges %0d to %0d",
-                   offset, kind, response, kind == KIND_WEIGHT_READ ? last_read_edge : last_write_edge,
+                   offset, kind, response, access_is_read(kind) ? last_read_edge : last_write_edge,
                    core_reset_edge, core_release_edge));
 
     // The access is answered once, with OKAY or SLVERR, and an access taken after the reset is OKAY
@@ -115,7 +153,7 @@
     if (response !== RESP_OKAY && response !== RESP_SLVERR)
       fail($sformatf("kind %0d offset %0d: response %b", kind, offset, response));
     if (response === RESP_SLVERR &&
-        ((kind == KIND_WEIGHT_READ ? last_read_edge : last_write_edge) > core_release_edge + 2))
+        ((access_is_read(kind) ? last_read_edge : last_write_edge) > core_release_edge + 2))
       fail($sformatf("kind %0d offset %0d: SLVERR for an access taken after the reset", kind, offset));
 
     // No replay: the outcome is seen at once and again later
@@ -131,6 +169,11 @@
         if (response === RESP_OKAY && data !== spare_row[3])
           fail($sformatf("offset %0d: weight read across a core reset returned %h, expected %h", offset, data, spare_row[3]));
         read_expect(address, spare_row[3]);
+      end
+      KIND_TABLE_READ: begin
+        if (response === RESP_OKAY && data !== 32'(probe_entry))
+          fail($sformatf("offset %0d: table read across a core reset returned %h, expected %h", offset, data, probe_entry));
+        read_expect(address, 32'(probe_entry));
       end
       default: begin
         read_value(address, data);
@@ -158,12 +201,12 @@
 
     value = random32() & 32'hFFFF;
     after_value = (value ^ 32'h5A5A) & 32'hFFFF;
-    address = kind == KIND_REGISTER_WRITE ? ADDR_THRESHOLD : weight_address(SPARE_BANK, SPARE_ROW, 2'd3);
+    address = access_address(kind);
     wait_axi_tick();
     fork
       begin
         wait_cycles(4);
-        if (kind == KIND_WEIGHT_READ) axi_read(address, data, response, completed, START_NOW);
+        if (access_is_read(kind)) axi_read(address, data, response, completed, START_NOW);
         else axi_write(address, value, 4'hF, response, completed, START_NOW);
       end
       begin
@@ -187,6 +230,12 @@
         read_expect(ADDR_INFO, LAYER_GROUPS, 32'hFFFF_FFFF, RESP_OKAY, START_NOW);
         if (completed && response === RESP_OKAY && data !== spare_row[3])
           fail($sformatf("offset %0d: weight read across an AXI reset returned %h, expected %h", offset, data, spare_row[3]));
+      end
+      KIND_TABLE_READ: begin
+        read_expect(ADDR_INFO, LAYER_GROUPS, 32'hFFFF_FFFF, RESP_OKAY, START_NOW);
+        if (completed && response === RESP_OKAY && data !== 32'(probe_entry))
+          fail($sformatf("offset %0d: table read across an AXI reset returned %h, expected %h", offset, data, probe_entry));
+        read_expect(address, 32'(probe_entry));
       end
       default: begin
         axi_read(address, first_data, response, completed, START_NOW);
@@ -248,7 +297,55 @@
       read_expect(table_address(3'd5, 3'(group), 6'd9), 32'h0, 32'hFFFF_FFFF, RESP_SLVERR);
     end
     read_expect(ADDR_THRESHOLD, 32'h0000_1234);
+    check_byte_strobes();
     check_every_table_entry();
+  endtask
+
+  // Byte strobes: CTRL, the shifts and table entries follow byte 0 alone, THRESHOLD and the
+  // weight staging register each byte
+  task automatic check_byte_strobes();
+    logic [15:0] settings [4];
+    logic [31:0] old_value [4];
+    logic [31:0] staged [4];
+    logic [31:0] entry;
+
+    note("config: byte strobes");
+    settings = '{ADDR_CTRL, ADDR_SHIFT_IN, ADDR_SHIFT_HID, ADDR_SHIFT_OUT};
+    old_value = '{32'h0000_0050, 32'h0000_0005, 32'h0000_0011, 32'h0000_000A};
+    for (int i = 0; i < 4; i++) begin
+      write_expect(settings[i], old_value[i]);
+      write_expect(settings[i], 32'hFFFF_FFFF, RESP_OKAY, 4'hE);
+      read_expect(settings[i], old_value[i]);
+      write_expect(settings[i], 32'h0);
+    end
+
+    write_expect(ADDR_THRESHOLD, 32'hFFFF_ABCD, RESP_OKAY, 4'h1);
+    read_expect(ADDR_THRESHOLD, 32'h0000_12CD);
+    write_expect(ADDR_THRESHOLD, 32'hFFFF_56EF, RESP_OKAY, 4'hA);
+    read_expect(ADDR_THRESHOLD, 32'h0000_56CD);
+    write_expect(ADDR_THRESHOLD, 32'h0000_0000, RESP_OKAY, 4'h0);
+    read_expect(ADDR_THRESHOLD, 32'h0000_56CD);
+    write_expect(ADDR_THRESHOLD, 32'h0000_1234);
+
+    read_value(table_address(3'd6, 3'd2, 6'd41), entry);
+    write_expect(table_address(3'd6, 3'd2, 6'd41), ~entry, RESP_OKAY, 4'hE);
+    read_expect(table_address(3'd6, 3'd2, 6'd41), entry, 32'h1F);
+
+    // Partial words in the staging register, then the whole row through word 3
+    for (int w = 0; w < 4; w++) begin
+      staged[w] = random32();
+      write_expect(weight_address(SPARE_BANK, SPARE_ROW, 2'(w)), staged[w]);
+    end
+    for (int w = 0; w < 4; w++) begin
+      logic [31:0] value;
+      logic [3:0] strobe;
+
+      value = random32();
+      strobe = 4'(w) ^ 4'b0101;
+      for (int b = 0; b < 4; b++) if (strobe[b]) staged[w][8*b +: 8] = value[8*b +: 8];
+      write_expect(weight_address(SPARE_BANK, SPARE_ROW, 2'(w)), value, RESP_OKAY, strobe);
+    end
+    for (int w = 0; w < 4; w++) read_expect(weight_address(SPARE_BANK, SPARE_ROW, 2'(w)), staged[w]);
   endtask
 
   // Write every table entry of every tile, then read each back
@@ -342,11 +439,12 @@
 
     // Every cycle of a crossing transfer, with bins streaming so that weight accesses wait for slots
     write_spare_row(SPARE_BANK);
+    write_probe_entry(1'b1);
     background_hits = 1'b1;
     axi_random_ready = 1'b1;
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
       note($sformatf("core reset across access kind %0d", kind));
-      for (int offset = -4; offset <= (kind == KIND_REGISTER_WRITE ? 8 : 22); offset++)
+      for (int offset = -4; offset <= last_offset(kind); offset++)
         core_reset_across_access(kind, offset);
     end
     background_hits = 1'b0;
@@ -380,11 +478,12 @@
 
     // Every cycle of a crossing transfer, with bins streaming so that weight accesses wait for slots
     write_spare_row(SPARE_BANK);
+    write_probe_entry(1'b0);
     background_hits = 1'b1;
     axi_random_ready = 1'b1;
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
       note($sformatf("AXI reset across access kind %0d", kind));
-      for (int offset = -4; offset <= (kind == KIND_REGISTER_WRITE ? 8 : 22); offset++)
+      for (int offset = -4; offset <= last_offset(kind); offset++)
         axi_reset_across_access(kind, offset);
     end
     background_hits = 1'b0;
@@ -552,12 +651,53 @@
   // The closes taken while run is 0 must clear each window and its history, so the bins
   // after the gap score as if they followed a core reset. The reference scores come from
   // the same bins streamed straight after a core reset.
-  localparam int GAP_BEFORE = 3;
-  localparam int GAP_BINS = 2;
+  // The bins before the gap fill the whole window history. A gap of one bin matters apart from
+  // longer ones, because a history slot that the first close fails to clear can be cleared by the
+  // second.
+  localparam int GAP_BEFORE = 8;
+  localparam int GAP_LONGEST = 2;
   localparam int GAP_AFTER = 8;
   localparam logic [15:0] GAP_FIRST_BIN = 16'h5000;
 
+  // The probe bank makes the score the plain sum of six sector inputs, each through a pair of
+  // hidden units of weight +1 and -1, so that a change of one window by a few counts shows.
+  // Hidden pair m takes sectors m, m+6 and m+12, and the hodoscope word opens one of these at a
+  // time, so three passes see every sector.
+  localparam logic [2:0] PROBE_BANK = 3'd3;
+  localparam logic [3:0] PROBE_SHIFT_IN = 4'd3;
+  localparam int PROBE_PASSES = 3;
+
   logic [383:0] gap_codes [GAP_AFTER][16];
+
+  task automatic write_probe_bank();
+    logic [7:0] row [16];
+
+    for (int r = 0; r < 13; r++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (r < 12) row[j] = j % 6 == r / 2 ? (r % 2 == 0 ? 8'h01 : 8'hFF) : 8'h00;
+        else row[j] = j < 12 ? (j % 2 == 0 ? 8'h01 : 8'hFF) : 8'h00;
+      end
+      for (int w = 0; w < 4; w++)
+        write_expect(weight_address(PROBE_BANK, 4'(r), 2'(w)), {row[4*w+3], row[4*w+2], row[4*w+1], row[4*w]});
+    end
+  endtask
+
+  task automatic write_probe_settings(input bit run);
+    write_expect(ADDR_SHIFT_IN, 32'(PROBE_SHIFT_IN));
+    write_expect(ADDR_SHIFT_HID, 32'h0);
+    write_expect(ADDR_SHIFT_OUT, 32'h0);
+    write_expect(ADDR_THRESHOLD, 32'h0);
+    write_expect(ADDR_CTRL, 32'(run) | (32'(PROBE_BANK) << 4));
+  endtask
+
+  // Gates of the sectors that pass p opens: sector j passes by word bits 4j to 4j+3
+  function automatic logic [63:0] probe_word(input int pass);
+    logic [63:0] word;
+
+    word = '0;
+    for (int j = 0; j < 16; j++) if (j / 6 == pass) word[4*j +: 4] = 4'hF;
+    return word;
+  endfunction
 
   // Hit about one wire in eight, as the workload does, so that the sums stay clear of saturation
   function automatic logic [383:0] sparse_layer();
@@ -572,8 +712,8 @@
     return codes;
   endfunction
 
-  // Stream one bin with every hodoscope gate open; index < 0 takes fresh random hits
-  task automatic stream_open_bin(input logic [15:0] bin, input int index);
+  // Stream one bin with its hodoscope word; index < 0 takes fresh random hits
+  task automatic stream_open_bin(input logic [15:0] bin, input int index, input logic [63:0] word = '1);
     logic [511:0] record;
 
     for (int layer = 0; layer < 16; layer++) begin
@@ -587,7 +727,7 @@
       record[403:400] = 4'(layer);
       record[404] = 1'b1;
       if (layer == 0) begin
-        record[471:408] = '1;
+        record[471:408] = word;
         record[487:472] = bin;
         record[488] = 1'b1;
       end
@@ -597,40 +737,36 @@
     drive_idle();
   endtask
 
-  task automatic gap_scores(input bit with_gap, output logic [15:0] scores [GAP_AFTER]);
-    logic [31:0] control;
+  task automatic gap_scores(input int gap_bins, input logic [63:0] word, output logic [15:0] scores [GAP_AFTER]);
     logic [15:0] bin;
     bit found;
 
     apply_core_reset();
-    play_setup(1'b0);
-    read_value(ADDR_CTRL, control);
-    write_expect(ADDR_CTRL, control | 32'h1);
+    write_probe_settings(1'b1);
     decision_mode = CHECK_IGNORE;
     logged_count = 0;
     bin = GAP_FIRST_BIN;
 
     // Stream bins with run set, then bins with run cleared
-    if (with_gap) begin
+    if (gap_bins > 0) begin
       for (int n = 0; n < GAP_BEFORE; n++) begin
-        stream_open_bin(bin, -1);
+        stream_open_bin(bin, -1, word);
         bin++;
       end
       wait_cycles(48);
-      write_expect(ADDR_CTRL, control & ~32'h1);
-      for (int n = 0; n < GAP_BINS; n++) begin
-        stream_open_bin(bin, -1);
+      write_expect(ADDR_CTRL, 32'(PROBE_BANK) << 4);
+      for (int n = 0; n < gap_bins; n++) begin
+        stream_open_bin(bin, -1, word);
         bin++;
       end
       wait_cycles(48);
-      write_expect(ADDR_CTRL, control | 32'h1);
-    end else begin
-      bin += GAP_BEFORE + GAP_BINS;
+      write_expect(ADDR_CTRL, 32'h1 | (32'(PROBE_BANK) << 4));
     end
+    bin = GAP_FIRST_BIN + 16'(GAP_BEFORE + GAP_LONGEST);
 
     // Stream the compared bins
     for (int n = 0; n < GAP_AFTER; n++) begin
-      stream_open_bin(bin + 16'(n), n);
+      stream_open_bin(bin + 16'(n), n, word);
     end
     wait_cycles(64);
 
@@ -644,7 +780,7 @@
           found = 1'b1;
         end
       end
-      if (!found) fail($sformatf("run gap %0d: no decision for bin %h", with_gap, bin + 16'(n)));
+      if (!found) fail($sformatf("run gap of %0d bins: no decision for bin %h", gap_bins, bin + 16'(n)));
     end
   endtask
 
@@ -653,23 +789,32 @@
     logic [15:0] after_gap [GAP_AFTER];
     bit varied;
 
-    note($sformatf("run gap: %0d bins with run cleared after %0d bins", GAP_BINS, GAP_BEFORE));
+    note($sformatf("run gap: up to %0d bins with run cleared after %0d bins", GAP_LONGEST, GAP_BEFORE));
+    write_probe_bank();
     for (int n = 0; n < GAP_AFTER; n++) begin
       for (int layer = 0; layer < 16; layer++) gap_codes[n][layer] = sparse_layer();
     end
-    gap_scores(1'b0, reference);
-    gap_scores(1'b1, after_gap);
+    for (int pass = 0; pass < PROBE_PASSES; pass++) begin
+      gap_scores(0, probe_word(pass), reference);
+      note($sformatf("run gap, sectors from %0d: reference scores %h %h %h %h %h %h %h %h", 6 * pass,
+                     reference[0], reference[1], reference[2], reference[3],
+                     reference[4], reference[5], reference[6], reference[7]));
 
-    // Equal scores everywhere would prove nothing about the windows
-    varied = 1'b0;
-    for (int n = 1; n < GAP_AFTER; n++) begin
-      if (reference[n] !== reference[0]) varied = 1'b1;
-    end
-    if (!varied) fail($sformatf("run gap: every reference score is %h", reference[0]));
+      // Equal scores everywhere would prove nothing about the windows
+      varied = 1'b0;
+      for (int n = 1; n < GAP_AFTER; n++) begin
+        if (reference[n] !== reference[0]) varied = 1'b1;
+      end
+      if (!varied) fail($sformatf("run gap: every reference score is %h", reference[0]));
 
-    for (int n = 0; n < GAP_AFTER; n++) begin
-      if (after_gap[n] !== reference[n])
-        fail($sformatf("run gap: bin %0d after the gap scored %h, %h after a core reset", n, after_gap[n], reference[n]));
+      for (int gap_bins = 1; gap_bins <= GAP_LONGEST; gap_bins++) begin
+        gap_scores(gap_bins, probe_word(pass), after_gap);
+        for (int n = 0; n < GAP_AFTER; n++) begin
+          if (after_gap[n] !== reference[n])
+            fail($sformatf("run gap of %0d bins, sectors from %0d: bin %0d after the gap scored %h, %h after a core reset",
+                           gap_bins, 6 * pass, n, after_gap[n], reference[n]));
+        end
+      end
     end
     note("run gap done");
   endtask
