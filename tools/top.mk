@@ -5,28 +5,22 @@ TOP_DIR := $(BUILD)/ttp_top
 TOP_SDC := constraints/ttp_top_func.sdc
 TOP_RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/filelist.f 2>/dev/null)
 TOP_LAYOUT := flow/libraries.tcl flow/checks.tcl flow/dont_use.tcl flow/top/settings.tcl flow/top/columns.tcl
-TILE_DB := $(BUILD)/ttp_tile/place/placed.odb
-TILE_LEF := $(BUILD)/ttp_tile/place/ttp_tile.lef
-TILE_CHAINS := $(BUILD)/ttp_tile/place/scan_chains.txt
-TILE_VIEWS := $(TOP_DIR)/tile_views
+TOP_THREADS := 6
+
+# Tile views
+# The top takes the routed tile's hand-off views, which the tile's own rules write.
+TILE_HANDOFF := $(BUILD)/ttp_tile/views
+TILE_LIB_DIR := $(TILE_HANDOFF)
+TILE_LEF := $(TILE_HANDOFF)/ttp_tile.lef
+TILE_GDS := $(TILE_HANDOFF)/ttp_tile.gds
+TILE_CHAINS := $(TILE_HANDOFF)/scan_chains.txt
+TILE_LIBS := $(foreach corner,ss tt ff,$(TILE_LIB_DIR)/ttp_tile_$(corner).lib)
+
 TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(TILE_LEF)
-TOP_LAYOUT_LIBS = $(TOP_MACRO_LIBS) $(TILE_VIEWS)/ttp_tile_ss.lib
+TOP_LAYOUT_LIBS = $(TOP_MACRO_LIBS) $(TILE_LIB_DIR)/ttp_tile_ss.lib
 top_layout = FLOW_TOP=ttp_top FLOW_SDC=$(TOP_SDC)
-
-# Tile timing model from the placed tile
-# The tile's abstract comes from the tile flow, which make runs first.
-$(TOP_DIR)/tile_views.sha: $(BUILD)/ttp_tile/place/placed.def FORCE
-	$(call stamp,$(TILE_DB) constraints/ttp_tile_func.sdc flow/top/tile_views.tcl tools/top.mk)
-
-$(TILE_VIEWS)/ttp_tile_ss.lib: MACRO_LEFS =
-$(TILE_VIEWS)/ttp_tile_ss.lib: MACRO_LIBS =
-$(TILE_VIEWS)/ttp_tile_ss.lib: $(TOP_DIR)/tile_views.sha
-	@echo "tile views: ttp_top"
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@TILE_DB=$(TILE_DB) TILE_SDC=constraints/ttp_tile_func.sdc \
-		$(call layout,flow/top/tile_views.tcl,$(@D),tile_views) || (tail -20 $(@D)/tile_views.log; exit 1)
-	@grep -h "^tile views:" $(@D)/tile_views.log
+$(TOP_DIR)/%: private LAYOUT_THREADS = $(TOP_THREADS)
 
 # Synthesis with the tiles as black boxes
 $(TOP_DIR)/synth.sha: FORCE
@@ -42,8 +36,8 @@ $(TOP_DIR)/synth/ttp_top.v: $(TOP_DIR)/synth.sha
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 # Floorplan: tiles, memories, rows, taps, grid, pins and scan swap
-$(TOP_DIR)/floorplan.sha: $(TOP_DIR)/synth/ttp_top.v $(TILE_VIEWS)/ttp_tile_ss.lib FORCE
-	$(call stamp,$(TOP_DIR)/synth/ttp_top.v $(TILE_LEF) $(TILE_VIEWS)/ttp_tile_ss.lib $(TOP_SDC) \
+$(TOP_DIR)/floorplan.sha: $(TOP_DIR)/synth/ttp_top.v $(TILE_LIB_DIR)/ttp_tile_ss.lib FORCE
+	$(call stamp,$(TOP_DIR)/synth/ttp_top.v $(TILE_LEF) $(TILE_LIB_DIR)/ttp_tile_ss.lib $(TOP_SDC) \
 		$(TOP_LAYOUT) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl \
 		flow/scan_swap.tcl tools/flow.mk tools/top.mk)
 
@@ -76,6 +70,109 @@ $(TOP_DIR)/place/placed.png: $(TOP_DIR)/place/placed.def flow/top/picture.tcl
 		openroad -threads $(LAYOUT_THREADS) -no_init -no_splash -gui -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1 \
 		|| (tail -20 $(@D)/picture.log; exit 1)
 
+# Two-corner sessions from the tree on
+# The memories' typical views serve both corners, and each corner takes the tile model of its own.
+TOP_CORNER_LAYOUT := flow/corners.tcl flow/checks.tcl flow/dont_use.tcl flow/top/settings.tcl flow/top/reports.tcl
+top_corners = MACRO_LIBS_SLOW=$(TILE_LIB_DIR)/ttp_tile_ss.lib MACRO_LIBS_FAST=$(TILE_LIB_DIR)/ttp_tile_ff.lib
+top_stage_lines = grep -h "^\(cts\|route\|final\|clock\)[a-z ]*: " $(1) | grep -v "^cts: \(gate\|u_\)"
+
+$(TOP_DIR)/cts/cts.def $(TOP_DIR)/route/route.def $(TOP_DIR)/final/final.def: MACRO_LEFS = $(TOP_MACRO_LEFS)
+$(TOP_DIR)/cts/cts.def $(TOP_DIR)/route/route.def $(TOP_DIR)/final/final.def: MACRO_LIBS = $(TOP_MACRO_LIBS)
+
+# Clock tree: trunk, H-tree, column trees, balance and repair
+$(TOP_DIR)/cts.sha: $(TOP_DIR)/place/placed.def $(TILE_LIBS) FORCE
+	$(call stamp,$(TOP_DIR)/place/placed.odb $(TILE_LIB_DIR)/ttp_tile_ss.lib $(TILE_LIB_DIR)/ttp_tile_ff.lib $(TOP_SDC) \
+		$(TOP_CORNER_LAYOUT) flow/top/columns.tcl flow/top/clock_trunk.tcl flow/top/cts.tcl tools/flow.mk tools/top.mk)
+
+$(TOP_DIR)/cts/cts.def: $(TOP_DIR)/cts.sha
+	@echo "cts: ttp_top"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(top_layout) $(top_corners) FLOW_DB=$(TOP_DIR)/place/placed.odb \
+		$(call layout,flow/top/cts.tcl,$(@D),cts) || (tail -20 $(@D)/cts.log; exit 1)
+	@$(call top_stage_lines,$(@D)/cts.log)
+
+# Routing: global routes, repair, detailed routes and fillers
+$(TOP_DIR)/route.sha: $(TOP_DIR)/cts/cts.def FORCE
+	$(call stamp,$(TOP_DIR)/cts/cts.odb $(TOP_SDC) $(TOP_CORNER_LAYOUT) flow/top/route.tcl tools/flow.mk tools/top.mk)
+
+$(TOP_DIR)/route/route.def: $(TOP_DIR)/route.sha
+	@echo "route: ttp_top"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(top_layout) $(top_corners) FLOW_DB=$(TOP_DIR)/cts/cts.odb \
+		$(call layout,flow/top/route.tcl,$(@D),route) || (tail -20 $(@D)/route.log; exit 1)
+	@$(call top_stage_lines,$(@D)/route.log)
+
+# Final layout, extraction and timing on the extracted wires
+$(TOP_DIR)/final.sha: $(TOP_DIR)/route/route.def FORCE
+	$(call stamp,$(TOP_DIR)/route/route.odb $(TOP_SDC) $(TOP_CORNER_LAYOUT) flow/top/columns.tcl flow/top/final.tcl \
+		tools/flow.mk tools/top.mk)
+
+$(TOP_DIR)/final/final.def: $(TOP_DIR)/final.sha
+	@echo "final: ttp_top"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(top_layout) $(top_corners) FLOW_DB=$(TOP_DIR)/route/route.odb \
+		$(call layout,flow/top/final.tcl,$(@D),final) || (tail -20 $(@D)/final.log; exit 1)
+	@$(call top_stage_lines,$(@D)/final.log)
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/final/final.def
+	@cp $< $@
+
+# GDS merged with the tile's layout
+# The kit has no layout for the fakeram memories, so they stay empty cells at their places.
+TOP_KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_GDS) flow/top/gds_merge.py
+	@echo "gds: ttp_top"
+	@$(TOP_PYTHON) flow/top/gds_merge.py --def $< --top ttp_top --out $@.new \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(TOP_KIT_LEFS) $(TOP_MACRO_LEFS),--lef $(lef)) \
+		$(foreach gds,$(TOP_KIT_GDS),--cells $(gds)) --block $(TILE_GDS) --allow-empty 'fakeram.*' \
+		> $(TOP_DIR)/final/gds_merge.log 2>&1 || (tail -20 $(TOP_DIR)/final/gds_merge.log; exit 1)
+	@grep -h "^gds merge" $(TOP_DIR)/final/gds_merge.log
+	@mv $@.new $@
+
+# Picture of the routed top, full size and at README size
+$(TOP_DIR)/final/routed.png: $(TOP_DIR)/final.def flow/top/picture.tcl
+	@echo "picture: ttp_top routed"
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_ROUTED=1 \
+		FLOW_SMALL_IMAGE=$(@D)/routed_small.png QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(TOP_THREADS) -no_init -no_splash -gui -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1 \
+		|| (tail -20 $(@D)/picture.log; exit 1)
+
+# Hand-off views
+# Each timing model is written in a session with its corner alone, since a session with several gives every
+# model the slow corner's clock to output. Each reads the tile model of its corner.
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_CORNERS := ss tt ff
+
+$(TOP_DIR)/views.sha: $(TOP_DIR)/final.gds FORCE
+	$(call stamp,$(TOP_DIR)/final/final.odb $(TOP_DIR)/final/ttp_top.spef $(TOP_DIR)/final/ttp_top.v \
+		$(TOP_DIR)/final.gds $(TOP_DIR)/place/scan_chains.txt $(TILE_LIBS) $(TOP_SDC) $(TOP_LAYOUT) \
+		flow/top/reports.tcl flow/top/views.tcl flow/top/abstract.tcl tools/flow.mk tools/top.mk)
+
+$(TOP_VIEWS)/ttp_top.sdc: MACRO_LEFS = $(TOP_MACRO_LEFS)
+$(TOP_VIEWS)/ttp_top.sdc: MACRO_LIBS =
+$(TOP_VIEWS)/ttp_top.sdc: $(TOP_DIR)/views.sha
+	@echo "views: ttp_top"
+	@rm -rf $(@D) && mkdir -p $(@D)/logs
+	@cp $(TOP_DIR)/final.gds $(@D)/ttp_top.gds
+	@cp $(TOP_DIR)/final/ttp_top.v $(TOP_DIR)/final/ttp_top.spef $(TOP_DIR)/place/scan_chains.txt $(@D)/
+	@FLOW_TOP=ttp_top FLOW_DB=$(TOP_DIR)/final/final.odb \
+		$(call layout,flow/top/abstract.tcl,$(@D),logs/abstract) || (tail -20 $(@D)/logs/abstract.log; exit 1)
+	@grep -h "^views:" $(@D)/logs/abstract.log
+	@grep -v '^\s*set_driving_cell' $(TOP_SDC) > $@.new
+	@mv $@.new $@
+
+$(TOP_VIEWS)/ttp_top_%.lib: MACRO_LEFS = $(TOP_MACRO_LEFS)
+$(TOP_VIEWS)/ttp_top_%.lib: private MACRO_LIBS = $(TOP_MACRO_LIBS) $(TILE_LIB_DIR)/ttp_tile_$*.lib
+$(TOP_VIEWS)/ttp_top_%.lib: $(TOP_VIEWS)/ttp_top.sdc
+	@echo "views: ttp_top $*"
+	@FLOW_TOP=ttp_top FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_DB=$(TOP_DIR)/final/final.odb \
+		FLOW_SDC=$< FLOW_SPEF=$(@D)/ttp_top.spef \
+		$(call layout,flow/top/views.tcl,$(@D),logs/views_$*) || (tail -20 $(@D)/logs/views_$*.log; exit 1)
+	@grep -h "^views\|^clock: " $(@D)/logs/views_$*.log
+
 # Floorplan and scan check of the placed top
 # The tile's chain record gives the length of each tile chain that a top chain passes through.
 TOP_CHECK = $(PYTHON) scripts/check_floorplan.py --level ttp_top --def $(TOP_DIR)/place/placed.def \
@@ -99,13 +196,17 @@ top-check-faults: $(TOP_DIR)/place/placed.def
 top-early: $(TOP_DIR)/place/placed.def
 	signoff run signoff/ttp_top.toml --early $< --out $(TOP_DIR)/early
 
-top-views: $(TILE_VIEWS)/ttp_tile_ss.lib
 top-synth: $(TOP_DIR)/synth/ttp_top.v
 top-floorplan: $(TOP_DIR)/floorplan/floorplan.odb
 top-place: $(TOP_DIR)/place/placed.def
 top-picture: $(TOP_DIR)/place/placed.png
 top-check: $(TOP_DIR)/place/check.txt
-.PHONY: top-views top-synth top-floorplan top-place top-picture top-check top-check-faults top-early
+top-cts: $(TOP_DIR)/cts/cts.def
+top-route: $(TOP_DIR)/route/route.def
+top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/final/routed.png
+top-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/ttp_top_$(corner).lib)
+top: top-final top-views
+.PHONY: top-cts top-route top-final top-views top top-synth top-floorplan top-place top-picture top-check top-check-faults top-early
 
 # Placement gate on spoiled inputs
 # Each spoiled input must stop the placement step of its level on its own check, which shows that the check can
