@@ -235,3 +235,19 @@ top-vt: $(BUILD)/ttp_top/place/placed.def
 
 # Simulation checks: scan flush, four-state reset and latency
 include tools/sim.mk
+
+# Sign-off of every level
+# Builds both levels to GDS and their views, runs the sign-off command on the tile and then on the top, which
+# reads the tile's run, and then the project's own scripts and simulations. Every part runs even when an
+# earlier one failed, so that one pass shows every miss, and the target fails if any part did.
+SIGNOFF_THREADS ?= 8
+signoff:
+	@failed=""; \
+	$(MAKE) tile top || failed="$$failed layout"; \
+	signoff run signoff/ttp_tile.toml -j $(SIGNOFF_THREADS) || failed="$$failed ttp_tile"; \
+	signoff run signoff/ttp_top.toml -j $(SIGNOFF_THREADS) || failed="$$failed ttp_top"; \
+	$(MAKE) signoff-scripts || failed="$$failed scripts"; \
+	$(MAKE) sim-checks || failed="$$failed simulations"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
+.PHONY: signoff

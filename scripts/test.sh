@@ -47,8 +47,12 @@ step model python3 model/test_model.py
 step vectors vectors_current
 
 # Function at both levels
-step top_function signoff_step "$out/top_function.signoff" run signoff/ttp_top.toml --only lock,design,bench,mutants -j 8 --out "$out/top_function"
-step tile_function signoff_step "$out/tile_function.signoff" run signoff/ttp_tile.toml --only lock,design,bench,mutants -j 8 --out "$out/tile_function"
+step top_function signoff_step "$out/top_function.signoff" run signoff/ttp_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
+step tile_function signoff_step "$out/tile_function.signoff" run signoff/ttp_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/tile_function"
+
+# Four-state reset and latency on the RTL
+step reset_rtl make sim-reset-rtl
+step latency make sim-latency
 
 # Tile flow through placement, its equivalence and its floorplan targets
 step tile_place make tile-place

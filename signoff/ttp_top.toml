@@ -18,7 +18,9 @@ sdc = ["constraints/ttp_top_shift.sdc"]
 
 [[macro]]
 name = "ttp_tile"
-lef = "build/flow/ttp_tile/place/ttp_tile.lef"
+lef = "build/flow/ttp_tile/views/ttp_tile.lef"
+gds = "build/flow/ttp_tile/views/ttp_tile.gds"
+lib = { slow = "build/flow/ttp_tile/views/ttp_tile_ss.lib", typical = "build/flow/ttp_tile/views/ttp_tile_tt.lib", fast = "build/flow/ttp_tile/views/ttp_tile_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

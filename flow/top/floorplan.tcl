@@ -26,6 +26,19 @@ set tile_pitch [expr {floor(($tile_width + $tile_channel_limit) / $track_pitch_m
 set tile_channel [expr {$tile_pitch - $tile_width}]
 set tile_west_x [expr {ceil($tile_edge_margin / $track_pitch_m5) * $track_pitch_m5}]
 set die_width [expr {2 * $tile_west_x + 3 * $tile_pitch + $tile_width}]
+
+# Widen the die where column 3 can't hold its memories
+# Column 3 holds three history macros and the weight stack east of them, each group across a pin channel. A
+# narrower tile can leave the column too short, and the die then grows to the east.
+set sram_width [ord::dbu_to_microns [[$db findMaster $history_master] getWidth]]
+set weight_width [ord::dbu_to_microns [[$db findMaster $weight_master] getWidth]]
+set column3_west [expr {$tile_west_x + 3 * $tile_pitch - $tile_channel / 2.0}]
+set column3_need [expr {$column3_west + 1.5 * $back_gap + 3 * $sram_width + 2 * $pin_channel + $weight_width + $east_gap + $site_width}]
+if {$column3_need > $die_width} {
+    set widened [expr {ceil(($column3_need - $die_width) / $track_pitch_m5) * $track_pitch_m5}]
+    set die_width [expr {$die_width + $widened}]
+    puts [format "floorplan: die widened by %.3f um to hold the memories of column 3" $widened]
+}
 set die_height [expr {$die_width / 2.0}]
 set tile_south_y $tile_edge_margin
 set tile_north_y [expr {$die_height - $tile_edge_margin - $tile_height}]

@@ -87,16 +87,19 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # Stack the weight macros at the east end
-# They face history macro 2 of column 3 across a second pin channel, next to the east pins.
+# They face history macro 2 of column 3 across a second pin channel, next to the east pins. The two stand a
+# back gap apart, because abutted, a wire into the lowest pin of the upper macro passes too close to the lower
+# macro's M4 obstruction.
 set weight_height [microns [[$db findMaster $weight_master] getHeight]]
 set weight_x [snap [expr {$third + $sram_width + $pin_channel}] $site_width]
 if {$weight_x + $sram_width > $die_width - $east_gap} {
     error "macros: the weight stack ends [format %.3f [expr {$weight_x + $sram_width}]] um, past the east margin"
 }
-set weight_y [snap [expr {$band_middle - $weight_height}] $track_pitch_m5]
+set weight_step [expr {$weight_height + [snap $back_gap $track_pitch_m5]}]
+set weight_y [snap [expr {$band_middle - $weight_step / 2.0 - $weight_height / 2.0}] $track_pitch_m5]
 foreach inst $weights offset {0 1} {
     place_macro -macro_name [$inst getName] \
-        -location [list $weight_x [expr {$weight_y + $offset * $weight_height}]] -orientation R0 -exact
+        -location [list $weight_x [expr {$weight_y + $offset * $weight_step}]] -orientation R0 -exact
 }
 
 # Fix and list every macro

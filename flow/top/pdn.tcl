@@ -36,8 +36,10 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 # Tile grids
 # A tile brings its supplies out on M6 straps, and stacks through M7 and M8 join each of them to every M9 strap
-# that crosses it. M7 carries no strap over a tile, so its tracks stay free for the hit wires.
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master
+# that crosses it. M7 carries no strap over a tile, so its tracks stay free for the hit wires. The band's M6
+# straps that cross the channels stop a halo short of each tile, since ending at its edge they break the
+# spacing to the tile's M6 obstruction.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo [lrepeat 4 $tile_grid_halo]
 add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch {0.114 0.114}
 
 pdngen

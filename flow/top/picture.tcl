@@ -10,14 +10,23 @@ foreach lef [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : ""}] {
 }
 read_def $::env(FLOW_DEF)
 
-# Show macros, pins and cell density, without wires
-# Band cells are under a pixel at the width of the whole die, so a density map stands in for them.
-foreach kind {Signal Clock Power Ground} {
+# Choose what to show
+# Band cells are under a pixel at the width of the whole die. A placed top shows them as a density map, a routed
+# one by its signal and clock wires. The supply grid is left out in both, because M8 and M9 would hide the rest.
+foreach kind {Power Ground} {
     gui::set_display_controls "Nets/$kind" visible false
 }
-gui::set_heatmap Placement GridX 2.0
-gui::set_heatmap Placement GridY 2.0
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {[info exists ::env(FLOW_ROUTED)]} {
+    gui::set_display_controls "Layers/M8" visible false
+    gui::set_display_controls "Layers/M9" visible false
+} else {
+    foreach kind {Signal Clock} {
+        gui::set_display_controls "Nets/$kind" visible false
+    }
+    gui::set_heatmap Placement GridX 2.0
+    gui::set_heatmap Placement GridY 2.0
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 
 # Name the area, because an offscreen window has no size of its own
 set die [[ord::get_db_block] getDieArea]

@@ -342,11 +342,14 @@ proc finish {net output inverted last} {
     upvar #0 block block inverter_master inverter_master
     free_output $output
     if {$inverted} {
-        set inverter [odb::dbInst_create $block $inverter_master "scan_out_inverter_[$output getName]"]
+        # Name the inverter by the chain number alone, since a bracket in a made-up name is escaped differently
+        # by the parasitics writer and the netlist reader, and the net would go without parasitics.
+        regexp {\[(\d+)\]} [$output getName] -> chain
+        set inverter [odb::dbInst_create $block $inverter_master "scan_out_inverter_$chain"]
         $inverter setLocation {*}[center $last]
         $inverter setPlacementStatus PLACED
         [$inverter findITerm A] connect $net
-        set net [odb::dbNet_create $block "scan_out_inverted_[$output getName]"]
+        set net [odb::dbNet_create $block "scan_out_inverted_$chain"]
         [$inverter findITerm Y] connect $net
     }
     $output connect $net

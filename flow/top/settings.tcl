@@ -37,10 +37,13 @@ set clock_pins {core_clk axi_clk}
 
 # Power grid
 set supply_pin_layer M9
+set tile_grid_halo 0.5
 
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+set route_setup_allowance 10
+set filler_masters {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 
 # Scan
 set tile_scan_chains 6
@@ -53,3 +56,25 @@ set scan_return_flops 8
 
 # Placement
 set placement_density 0.75
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree
+# Trunk and H-tree cells are placed by script, and the tree builder works only below the column roots and gates.
+set clock_wire_layer M5
+set clock_trunk_layers M6-M7
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_tile_buffer BUFx16f_ASAP7_75t_L
+set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_variants {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L}
+set clock_repeater_distance 150.0
+set clock_balance_tolerance 8.0
+
+# Scan enable tree
+# Repair builds the tree by load, so a leaf net can hold somewhat over 64 pins. The limit catches an enable left
+# without a tree, which drives all 6,800 scan flops.
+set scan_enable_fanout_limit 100
+
+# Timing repair
+# Hold is repaired 5 ps beyond the SDC margin, for the changes that routing brings.
+set hold_margin 5.0
