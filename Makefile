@@ -240,12 +240,14 @@ include tools/sim.mk
 # Builds both levels to GDS and their views, runs the sign-off command on the tile and then on the top, which
 # reads the tile's run, and then the project's own scripts and simulations. Every part runs even when an
 # earlier one failed, so that one pass shows every miss, and the target fails if any part did.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, to be committed after a change that moves them.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?=
 signoff:
 	@failed=""; \
 	$(MAKE) tile top || failed="$$failed layout"; \
-	signoff run signoff/ttp_tile.toml -j $(SIGNOFF_THREADS) || failed="$$failed ttp_tile"; \
-	signoff run signoff/ttp_top.toml -j $(SIGNOFF_THREADS) || failed="$$failed ttp_top"; \
+	signoff run signoff/ttp_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_tile"; \
+	signoff run signoff/ttp_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_top"; \
 	$(MAKE) signoff-scripts || failed="$$failed scripts"; \
 	$(MAKE) sim-checks || failed="$$failed simulations"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
