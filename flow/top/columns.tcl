@@ -46,10 +46,10 @@ proc report_columns {stage file} {
         }
     }
 
-    # Sum the band's macros and cells
+    # Sum the band's macros and cells, fill aside
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[string match u_tile* [$inst getName]] || ![$inst isPlaced]} continue
+        if {[string match u_tile* [$inst getName]] || ![$inst isPlaced] || [$master isFiller]} continue
         set box [$inst getBBox]
         set column [column_of [$box xCenter] $edges]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $area_unit}]
