@@ -608,49 +608,56 @@ Tile outline
 ------------
 
 Utilization is counted on the routed tile: standard cells and taps, without fill or decap, over
-the core area. The tile is sized from its synthesized cell area, grown by 1.25 for scan flops, the
-clock tree and repair, at 58% routed utilization.
+the core area. The tile is sized from its synthesized cell area, grown by 1.19 for scan flops, the
+clock tree and repair, at 58% routed utilization. The plan's first factor of 1.25 was corrected
+to 1.19 from the first routed tile, which reached 2,707 µm² of cells and 55.1% on the outline
+that 1.25 gave.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Value
-   * - Synthesized cell area (15,377 cells)
+   * - Synthesized cell area (15,375 cells)
      - 2,272.3 µm²
-   * - Routed cell area (× 1.25)
-     - 2,840.4 µm²
-   * - Taps (752)
-     - 21.9 µm²
+   * - Routed cell area (× 1.19)
+     - 2,704.0 µm²
+   * - Taps (731)
+     - 21.3 µm²
    * - Core area at 58% routed utilization
-     - 4,935 µm²
+     - 4,699 µm²
    * - Core from the width rule below, rounded up to whole rows and sites
-     - 85.698 × 57.780 µm (214 rows of 0.270 µm), 4,951.6 µm²
+     - 84.024 × 56.160 µm (208 rows of 0.270 µm), 4,718.8 µm²
    * - Outline, with 0.54 µm margins and 1.08 µm on the pin edge
-     - 86.778 × 59.400 µm
-   * - Routed utilization of that core
+     - 85.104 × 57.780 µm (4,917.3 µm²)
+   * - Routed utilization foreseen
      - 57.8%
-   * - Placed utilization, cells and taps (tile placement, first pass)
-     - 53.2%
+   * - Placed utilization, cells and taps (first full pass)
+     - 56.0%
+   * - Routed utilization, cells and taps (first full pass)
+     - 58.1% (2,742.8 µm²)
+
+The routed tile is held to 58% within 2 points either way. The window leaves room for the buffers
+that later repair and the leakage ECO may add, and it still catches an outline that is a row or
+a column of sites off.
 
 The width rule keeps the die at 2:1. With tiles 2 µm inside the die edges and 12 µm channels, the
 die is 4 × *w* + 40 µm wide and 2 × *h* + *band* + 4 µm high, so a 2:1 die needs
 *w* = *h* + *band* / 2 - 8 µm. The tile's floorplan applies the rule to its core with a band of
-72 µm. The top then derives the band from the tile, as given below, and lands at 70.709 µm because
-of the tile's margins and the track rounding of the channels.
+72 µm. The top then derives the band from the tile, as given below.
 
 The band is higher than the 60 µm that the macros alone would need, because the top's synthesized
-logic and taps take 4,538 µm², about 75% of the rows of a 60 µm band. The tile is therefore wider
-than tall. The 1.25 factor is corrected by the first full pass, and the outline is
-frozen into the limits at RTL freeze.
+logic and taps take about 4,500 µm², about 75% of the rows of a 60 µm band. The tile is therefore
+wider than tall. The outline above is the one frozen into the limits at RTL freeze.
 
 Die, band and channels
 ----------------------
 
-The top places the tiles on a pitch of the tile width plus 12 µm, rounded down to whole 0.048 µm
-M5 tracks (98.736 µm), and the west tile edge on the first track 2 µm or more inside the die. The
-die width follows from four tiles, three channels and the two edge margins, the die height is half
-of it, and the band is what is left between the two tile rows.
+The top places the tiles on a pitch of the tile width plus 12 µm, and the west tile edge 2 µm
+inside the die. The die width follows from four tiles, three channels and the two edge margins,
+the die height is half of it, and the band is what is left between the two tile rows. Column 3
+needs 1.44 µm more than its tiles give to hold the two weight macros beside its history macros,
+so the die is widened by that much and the band grows with the height.
 
 .. list-table::
    :header-rows: 1
@@ -658,14 +665,17 @@ of it, and the band is what is left between the two tile rows.
    * - Item
      - Size
    * - Band height
-     - 70.709 µm (253 rows): the 42.0 µm history macro centred in it, with its halo and rows along
+     - 71.384 µm (255 rows): the 42.0 µm history macro centred in it, with its halo and rows along
        each tile edge for the logic that drives and receives the tile ports
    * - Channels between tiles
-     - 11.958 µm, plain, with no rows and no cells
+     - 12.000 µm, plain, with no rows and no cells
    * - Tile to die edge
-     - 2 µm at the south and north edges, 2.016 µm at the west and east edges
+     - 2 µm at the south and north edges
    * - Die
-     - 387.018 × 193.509 µm (74,891 µm²), 2:1
+     - 381.888 × 190.944 µm (72,918 µm²), 2:1
+
+The die must stay at 2:1 to within 1 nm of width, because the floorplan sets its height to half
+its width and only rounding to the manufacturing grid can part them.
 
 The south row holds tiles 0, 1, 2 and 3 from west to east, placed R0. The north row holds tiles 7,
 6, 5 and 4 from west to east, placed MX. Every tile's pins therefore face the band, and the octant
@@ -678,7 +688,7 @@ Columns
 The band is split into four columns under the tile pairs (0, 7), (1, 6), (2, 5) and (3, 4), with
 their boundaries on the centre lines of the channels. Each column holds the feeders of its two
 octants and the three history macros that store those octants. The table gives the band rows of
-each column and the cell area that the placed top puts there (top placement, first pass).
+each column and the cell area, without fill, that the routed top puts there (first full pass).
 
 .. list-table::
    :header-rows: 1
@@ -688,35 +698,40 @@ each column and the cell area that the placed top puts there (top placement, fir
      - Contents besides feeders and history macros
      - Rows (µm²)
      - Placed cells (µm²)
+     - Routed cells (µm²)
    * - 0
-     - 0 to 94.773
+     - 0 to 93.120
      - AXI slave, configuration registers and counters, readout engine and output buffer, reset
        synchronizers
-     - 3,946
-     - 560 (14.2%)
+     - 3,885
+     - 559 (14.4%)
+     - 688 (17.7%)
    * - 1
-     - 94.773 to 193.509
+     - 93.120 to 190.224
      - slot tags, written flags and masks, history write control
-     - 4,291
-     - 1,740 (40.6%)
+     - 4,233
+     - 1,783 (42.1%)
+     - 1,995 (47.1%)
    * - 2
-     - 193.509 to 292.245
+     - 190.224 to 287.328
      - none
-     - 4,293
-     - 2,414 (56.2%)
+     - 4,235
+     - 2,506 (59.2%)
+     - 2,769 (65.4%)
    * - 3
-     - 292.245 to 387.018
+     - 287.328 to 381.888
      - two weight macros, collection register, hodoscope buffer, gating, INT8 conversion,
        classifier, decision and accept registers
-     - 3,081
-     - 1,014 (32.9%)
+     - 3,106
+     - 908 (29.2%)
+     - 1,178 (37.9%)
 
 Rows are the column's band rows left after the macros and their halos. The placement has no
 regions, so the classifier spreads west into column 2, and the configuration slave and readout
-engine are drawn toward the die centre, which leaves column 0 nearly empty. The placed cells of
-the whole band must stay below 58% / 1.25 = 46.4% of its rows, the routed figure less the growth
-that the clock tree and repair bring, and take 36.7% in that placement. Column 2 is above that
-figure on its own, so its routed density is watched in the first full pass.
+engine are drawn toward the die centre, which leaves column 0 nearly empty. The whole band takes
+42.9% of its rows routed (37.2% placed), below the 58% of the tile. Column 2 is the densest at
+65.4% routed, and it routed with no overflow and no router violation. The clock tree and repair
+added 15% to the band's placed cell area.
 
 Macros
 ------
@@ -849,6 +864,58 @@ Most tile flops sit behind clock gates, and the tile's port registers do not. Th
 balance the gated branches against the ungated ones, or the mean moves away from the port
 registers. The clock script measures the port registers' offset from the mean at every corner.
 
+Tile tree
+---------
+
+The tile's tree is built by the tree builder from LVT buffers (``BUFx4`` to ``BUFx12f``, a
+``BUFx16f`` root) on M5 wiring, with its skew bounded to 40 ps so that the gated branches are
+balanced against the port registers. LVT is kept in the tree because the leakage ECO keeps the
+tree's masters. ``scan_en`` gets a buffer tree of its own, with at most 64 loads a buffer.
+
+Top tree
+--------
+
+The trunk and the H-tree are built by script: their buffers are placed on the band's centre line,
+the trunk and H-tree nets are routed on M6 and M7 at double width and spacing, and each column tap
+drives four branches: one for each of its two tiles, an ungated register root, and a root for the
+column's copies of the clock gates. A clock gate whose registers lie in several columns is copied
+into each of them with the same enable. The tree builder builds only below the column roots, the
+gate copies and ``axi_clk``. The SRAM clock pins are taken off before the tree is built and are
+then hung on the register tree, each behind a buffer of its own.
+
+The branches are then balanced at the slow corner with delay buffers. Each tile branch is delayed
+so that the tile's pin receives the clock earlier than the top's registers by the tile's insertion
+delay from its timing model, and the ``axi_clk`` root gets about 250 ps, so that the AXI registers
+clock with the ``core_clk`` registers they exchange data with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the slow corner (first full pass)
+     - Tile
+     - Top
+   * - Pin to column tap
+     -
+     - 198 to 200 ps
+   * - Clock pin to registers (min, mean, max)
+     - 153, 161, 166 ps
+     - 395, 411, 429 ps (top registers), 415 to 437 ps (SRAM clock pins)
+   * - Latest arrival at a tile register, from the top's pin
+     -
+     - 468 ps
+   * - Skew between registers
+     - 12.9 ps
+     - 41.9 ps (top registers and SRAMs)
+   * - Port registers from the mean
+     - -7.1 to +3.7 ps
+     - -13.9 to +17.9 ps (``core_clk``), -1.0 to +1.4 ps (``axi_clk``)
+   * - Clock-pin slew at TT
+     - 33.6 ps
+     - 26.8 ps
+
+These are the flow's own figures on extracted wiring. The clock script and sign-off measure them
+again on the final layout at every corner and mode, and the run records give their results.
+
 
 Power grid and IR drop
 ======================
@@ -898,6 +965,23 @@ higher Vt until that level meets the mix. The ECO keeps the masters of the clock
 the tile's port registers, so the tile's timing model and insertion delay, to which the top was
 balanced, do not move. Each level then signs off again with the same limits and reports its TT
 leakage before and after. Flat timing is run again after both ECOs.
+
+The ECO finds what it must keep by query on the routed database, before any swap:
+
+- every cell of the clock network, traced from ``core_clk`` and ``axi_clk`` through buffers,
+  inverters and clock gates to the register clock pins, including the trunk, the H-tree and the
+  delay buffers that balance the branches
+- every port register, that is each register with a path from an input port or to an output
+  port, and the buffer at each port
+- the ``scan_en`` buffer tree, whose delay sets the shift-mode hold margins
+
+These cells are taken out of the swap list. The ECO's sign-off configuration then freezes the clock
+tree (its cells, places and sinks), and a short script compares the masters of the port registers
+and port buffers with the routed database that the ECO started from. In the first full pass the
+tile has 146 port registers and 170 clock buffers, and the top has 738 ``core_clk`` and 92
+``axi_clk`` port registers. Both levels already meet the mix after routing (the tile 96.2% RVT
+and 1.2% SLVT, the top 83.9% RVT and 5.1% SLVT), so the ECO's work is the leakage that the LVT and
+SLVT cells with slack still cost.
 
 
 Scan
