@@ -35,7 +35,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
