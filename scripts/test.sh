@@ -62,7 +62,7 @@ step tile_vt make tile-vt
 step tile_early signoff_step "$out/tile_early.signoff" run signoff/ttp_tile.toml --early build/flow/ttp_tile/place/placed.def --out "$out/tile_early"
 
 # Top flow through placement with the tiles as blocks
-step top_place make top-place
+step top_place make tile-views top-place
 step top_floorplan make top-check
 step top_vt make top-vt
 step top_early signoff_step "$out/top_early.signoff" run signoff/ttp_top.toml --early build/flow/ttp_top/place/placed.def --out "$out/top_early"

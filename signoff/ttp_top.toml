@@ -46,3 +46,8 @@ reason = "asynchronous reset pins, each synchronized in its own domain by a thre
 module = "ttp_axi_slave"
 text = ["default: begin"]
 reason = "the AXI reset loads IDLE and every transition names one of the six state codes, so codes 6 and 7 come only from a random power-up state or a scan load, and the RTL has no scan chain (stitched after synthesis)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is 0 by the AXI4-Lite encoding"
