@@ -236,6 +236,10 @@ top-vt: $(BUILD)/ttp_top/place/placed.def
 # Simulation checks: scan flush, four-state reset and latency
 include tools/sim.mk
 
+# Hand-off views of both levels
+views: tile-views top-views
+.PHONY: views
+
 # Sign-off of every level
 # Builds both levels to GDS and their views, runs the sign-off command on the tile and then on the top, which
 # reads the tile's run, and then the project's own scripts and simulations. Every part runs even when an

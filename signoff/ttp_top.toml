@@ -2,6 +2,9 @@
 include = "signoff/ttp_top.limits.toml"
 design = "design.json"
 patience = 3
+# axi_clk is divided from the core_clk source upstream and rises with every other core_clk edge,
+# so single-cycle paths between the two are timed as synchronous.
+related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/ttp_top/synth/ttp_top.v"

@@ -67,7 +67,9 @@ set clock_tile_buffer BUFx16f_ASAP7_75t_L
 set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_variants {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L}
-set clock_repeater_distance 150.0
+# Repeaters every 80 um keep the slew at TT under 60 ps on the trunk. At 150 um the 95 um wires from the die centre
+# to the half nodes had none, and their ends reached 66.6 ps.
+set clock_repeater_distance 80.0
 set clock_balance_tolerance 8.0
 
 # Scan enable tree
