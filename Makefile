@@ -253,6 +253,7 @@ signoff:
 	signoff run signoff/ttp_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_tile"; \
 	signoff run signoff/ttp_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_top"; \
 	$(MAKE) signoff-scripts || failed="$$failed scripts"; \
+	$(MAKE) signoff-scripts-faults || failed="$$failed script-faults"; \
 	$(MAKE) sim-checks || failed="$$failed simulations"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
