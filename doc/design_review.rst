@@ -73,39 +73,48 @@ Plan review
      - The tile was sized at 58% before scan, clock tree and repair, which bring a placed tile to
        62% and a signed-off one to 66 to 77%.
      - high
-     - 58% is the routed figure, the tile is sized from 1.25 times the synthesized area, and the
-       first full pass corrects the factor.
-     - utilization script (routed tile), first full pass. Floorplan check on the placed tile in
-       CI. First figure: the placed tile at 53.2% against 57.8% foreseen routed (tile placement,
-       first pass). The routed figure comes with the first full pass.
+     - 58% is the routed figure, the tile is sized from a growth factor times the synthesized
+       area, and the first full pass corrects the factor.
+     - The first routed tile grew by 1.19, not 1.25, and reached 55.1%. With the factor set to
+       1.19 the tile routes at 58.1% (record: tile routing, first full pass). The layout script
+       of ``make signoff`` holds it to 58% within 2 points, and the CI floorplan check holds the
+       placed tile to its foreseen figure.
    * - R8
      - Tile port registers are ungated while most tile flops are gated, so a 60 ps offset of the
        gated branches moves the mean by 40 ps, near the 44 ps that sign-off allows.
      - medium
      - Port registers are budgeted at 30 ps from the mean at every corner, and the tree balances
        gated against ungated branches.
-     - clock script and sign-off's clock check at both levels, first full pass
+     - Routed tile: port registers -7.1 to +3.7 ps from the mean at SS. Routed top: -10.6 to
+       +15.5 ps for ``core_clk`` and -4.2 to +2.6 ps for ``axi_clk`` at SS, and within 11.4 ps at
+       FF (clock script of ``make signoff``, every corner and mode; records: first sign-off of
+       both levels, top power grid and trunk repeaters). Sign-off's clock check passes at both
+       levels.
    * - R9
      - Four history macros and the west-end logic did not fit in column 0, which would have run at
        116%, while column 3 was nearly empty. The band density was also overstated.
      - medium
      - Three history macros in each column, and area budgeted per column.
-     - floorplan check (area per column) and the density of the first placement, first full pass.
-       Placed top per column: see Column density below.
+     - The routed top puts 18.1%, 47.5%, 65.6% and 37.8% of the column rows in cells, 43.1% over
+       the band, with no overflow (specification, Columns; records: top clock tree and routing,
+       top power grid and trunk repeaters).
    * - R10
      - A tile leakage ECO that moves clock buffers and gates to RVT adds about 50 ps of insertion
        and 22 ps at the port registers, so block-wide skew reaches 140 ps and hold fails at the tile
        inputs after the top has closed.
      - medium
-     - The ECO keeps the masters of clock-tree cells and tile port registers, and flat timing runs
-       again after both ECOs.
-     - leakage ECO frozen check, and flat timing after both ECOs, first full pass
+     - The ECO keeps the masters of clock-tree cells, port registers, port buffers and the
+       ``scan_en`` tree, found by query before any swap, and flat timing runs again after both
+       ECOs.
+     - The specification (Vt plan and leakage recovery) states how the cells are found and kept.
+       The ECO itself has not run yet; its frozen clock-tree check, its script on the port
+       registers' masters and flat timing after both ECOs come with it.
 
 Column density
 --------------
 
-The per-column report of the placed top (top placement, first pass) gives the following share of
-each column's band rows.
+The per-column report gives the following share of each column's band rows in cells, without
+fill (top placement and routing, first full pass, with the final power grid and trunk).
 
 .. list-table::
    :header-rows: 1
@@ -115,11 +124,16 @@ each column's band rows.
      - 1
      - 2
      - 3
-   * - Placed cells over band rows
-     - 14.2%
-     - 40.6%
-     - 56.2%
-     - 32.9%
+   * - Placed
+     - 14.4%
+     - 42.1%
+     - 59.2%
+     - 29.2%
+   * - Routed
+     - 18.1%
+     - 47.5%
+     - 65.6%
+     - 37.8%
 
 Second review
 =============
@@ -197,6 +211,8 @@ The first placements of the tile and the top showed two more cases.
      - The stitching does not keep the stages of a reset synchronizer together. In the placed top,
        chain 63 ends on the first stage of the ``axi_clk`` synchronizer, and the three stages of
        the ``core_clk`` synchronizer sit in chains 24, 30 and 31.
-     - none yet
-     - open
-     - scan chain report of the placed top
+     - The stitching follows inverters and buffers between the stages, so each synchronizer's
+       stages sit in order in one chain, and no chain ends on a first stage.
+     - fixed in the design
+     - floorplan check item "chain ends" in CI, sign-off's crossings check (record: scan chain
+       ending on a synchronizer)

@@ -705,33 +705,33 @@ each column and the cell area, without fill, that the routed top puts there (fir
        synchronizers
      - 3,885
      - 559 (14.4%)
-     - 688 (17.7%)
+     - 704 (18.1%)
    * - 1
      - 93.120 to 190.224
      - slot tags, written flags and masks, history write control
      - 4,233
      - 1,783 (42.1%)
-     - 1,995 (47.1%)
+     - 2,010 (47.5%)
    * - 2
      - 190.224 to 287.328
      - none
      - 4,235
      - 2,506 (59.2%)
-     - 2,769 (65.4%)
+     - 2,778 (65.6%)
    * - 3
      - 287.328 to 381.888
      - two weight macros, collection register, hodoscope buffer, gating, INT8 conversion,
        classifier, decision and accept registers
      - 3,106
      - 908 (29.2%)
-     - 1,178 (37.9%)
+     - 1,175 (37.8%)
 
 Rows are the column's band rows left after the macros and their halos. The placement has no
 regions, so the classifier spreads west into column 2, and the configuration slave and readout
 engine are drawn toward the die centre, which leaves column 0 nearly empty. The whole band takes
-42.9% of its rows routed (37.2% placed), below the 58% of the tile. Column 2 is the densest at
-65.4% routed, and it routed with no overflow and no router violation. The clock tree and repair
-added 15% to the band's placed cell area.
+43.1% of its rows routed (37.2% placed), below the 58% of the tile. Column 2 is the densest at
+65.6% routed, and it routed with no overflow and no router violation. The clock tree and repair
+added 16% to the band's placed cell area.
 
 Macros
 ------
@@ -814,9 +814,10 @@ top needs the wire, the setup of the receiving register and its own 30 ps offset
 read-back goes to a return register in the tile's own column, but the window sums run from tiles 0
 and 7 to the collection register in column 3, up to about 340 µm with repeaters.
 Both minimums are 0 because a top register clocks at most 30 ps before the mean, and its
-clock-to-output and wire at FF are longer than that. These figures are estimates until flat timing
-confirms them in the first full pass. If the window sums do not fit in 500 ps, a repeater
-register stage is added on the top side, as the Pipeline section allows.
+clock-to-output and wire at FF are longer than that. Flat timing of the first full pass confirms
+the split: the worst path into a tile has 151.5 ps of setup slack at SS and the worst out of one
+(``sum_valid`` of tile 3 to the window gate in column 3) 128.6 ps, and hold into and out of the
+tiles keeps 55.5 and 35.4 ps at FF, so the window sums need no repeater register.
 
 
 Clocking
@@ -896,24 +897,28 @@ clock with the ``core_clk`` registers they exchange data with.
      - Top
    * - Pin to column tap
      -
-     - 198 to 200 ps
+     - 239 to 241 ps
    * - Clock pin to registers (min, mean, max)
      - 153, 161, 166 ps
-     - 395, 411, 429 ps (top registers), 415 to 437 ps (SRAM clock pins)
-   * - Latest arrival at a tile register, from the top's pin
-     -
-     - 468 ps
-   * - Skew between registers
+     - 438, 454, 471 ps (top registers), 460 to 475 ps (SRAM clock pins)
+   * - Latest arrival at a register or memory, from the level's pin
+     - 184 ps
+     - 509 ps
+   * - Skew between registers, flat
      - 12.9 ps
-     - 41.9 ps (top registers and SRAMs)
+     - 45.9 ps (top registers, memories and tile registers)
    * - Port registers from the mean
      - -7.1 to +3.7 ps
-     - -13.9 to +17.9 ps (``core_clk``), -1.0 to +1.4 ps (``axi_clk``)
-   * - Clock-pin slew at TT
-     - 33.6 ps
-     - 26.8 ps
+     - -10.6 to +15.5 ps (``core_clk``), -4.2 to +2.6 ps (``axi_clk``)
+   * - Slew at TT, every pin of the tree
+     - 39.8 ps
+     - 51.1 ps
 
-These are the flow's own figures on extracted wiring. The clock script and sign-off measure them
+The figures are the flow's own on extracted wiring, and the clock script's for the latest
+arrival, the skew and the slew (record: top power grid and trunk repeaters). The trunk and the
+H-tree carry a repeater at least every 80 µm. With repeaters 150 µm apart, the 95 µm wires from
+the die centre to the half nodes had none, and their ends reached 66.6 ps of slew at TT. The
+repeaters cost the 200 ps tap target and the 450 ps insertion target, and keep every limit. The clock script and sign-off measure them
 again on the final layout at every corner and mode, and the run records give their results.
 
 
@@ -921,8 +926,12 @@ Power grid and IR drop
 ======================
 
 The top's supply mesh runs on M8 and M9 over the whole die, and its M9 straps are the block's
-supply pins. Tiles have M1 rails and M5 and M6 straps and bring their supply pins out on M6, where
-the top reaches them with via stacks through M7. The macros' supply pins on M4 are crossed by the
+supply pins. Tiles have M1 rails and M5 and M6 straps and bring their supply pins out on M6. M7
+straps of 0.544 µm on a 10 µm pitch, over the band and over each tile, join M6 to M8, so that
+every layer from M6 up is joined only to the next. A via stack from M6 straight to M9 leaves M7
+landings wider than M7's 0.64 µm limit and V6 cuts closer than 45 nm. V6 arrays are drawn at a
+cut pitch of 0.078 µm and the V7 and V8 arrays at 0.114 µm. The M7 straps take about a tenth of
+the M7 tracks over a tile. The macros' supply pins on M4 are crossed by the
 M5 straps of a macro grid.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add: 1.0%
@@ -948,8 +957,13 @@ before any routed figure exists.
    * - Total
      - 90 mW, 143 mA at 0.63 V
 
-The tile and top logic figures are estimates from the cell counts. They are replaced by the routed
-runs' power in the first full pass.
+The tile and top logic figures were estimates from the cell counts. The first full pass measured
+2.08 mW for each routed tile and 108.6 mW for the whole partition in the bench's workload run, of
+which 100.8 mW is in the memories and the tiles (record: first sign-off of both levels). The
+memories' share is the estimate above, because their models carry no power. On that load the
+first grid, with stacks from M6 straight to M9, dropped 2.03% (VDD) and 2.39% (VSS) at a weight
+memory, and the grid described above drops 1.62% and 1.80% (record: top power grid and trunk
+repeaters).
 
 
 Vt plan and leakage recovery
@@ -979,9 +993,10 @@ These cells are taken out of the swap list. The ECO's sign-off configuration the
 tree (its cells, places and sinks), and a short script compares the masters of the port registers
 and port buffers with the routed database that the ECO started from. In the first full pass the
 tile has 146 port registers and 170 clock buffers, and the top has 738 ``core_clk`` and 92
-``axi_clk`` port registers. Both levels already meet the mix after routing (the tile 96.2% RVT
-and 1.2% SLVT, the top 83.9% RVT and 5.1% SLVT), so the ECO's work is the leakage that the LVT and
-SLVT cells with slack still cost.
+``axi_clk`` port registers. Both levels already meet the mix after routing (the tile 97.1% RVT
+and 0.2% SLVT, the top 82.1% RVT and 6.8% SLVT), so the ECO's work is the leakage that the LVT and
+SLVT cells with slack still cost. The ECO starts from 3.46 µW of leakage at TT in each tile and
+53.1 µW in the top's cells, 77% of it in the top's SLVT cells.
 
 
 Scan

@@ -21,5 +21,6 @@ tile-route-1       tile     routed      +43.1      0          +13.6      0      
 top-route-1        top      routed      +18.3      0          +8.6       0         0      6,629.2       880963d
 signoff-1          tile     sign-off    +46.4      0          +13.3      0         0      2,721.5       5be5aa9
 signoff-1          top      sign-off    +28.1      0          +3.4       0         2,822  6,528.6       5be5aa9
+signoff-2          top      sign-off    +38.0      0          +9.9       0         0      6,567.3       4b59cda
 =================  =======  ==========  =========  =========  =========  ========  =====  ============  =====================
 
