@@ -814,10 +814,11 @@ top needs the wire, the setup of the receiving register and its own 30 ps offset
 read-back goes to a return register in the tile's own column, but the window sums run from tiles 0
 and 7 to the collection register in column 3, up to about 340 µm with repeaters.
 Both minimums are 0 because a top register clocks at most 30 ps before the mean, and its
-clock-to-output and wire at FF are longer than that. Flat timing of the first full pass confirms
-the split: the worst path into a tile has 151.5 ps of setup slack at SS and the worst out of one
-(``sum_valid`` of tile 3 to the window gate in column 3) 128.6 ps, and hold into and out of the
-tiles keeps 55.5 and 35.4 ps at FF, so the window sums need no repeater register.
+clock-to-output and wire at FF are longer than that. Flat timing of the routed
+levels confirms the split (record: top sign-off with the final power grid): the worst path into a
+tile has 117.3 ps of setup slack at SS and the worst out of one (``sum_valid`` of tile 3 to the
+window gate in column 3) 104.2 ps, and hold into and out of the tiles keeps 57.7 and 33.9 ps at
+FF, so the window sums need no repeater register.
 
 
 Clocking
