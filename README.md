@@ -70,7 +70,7 @@ Open items, besides the rows of `signoff/pending`:
   specification's estimates of 24,000 and 18,000.
 - The memory models carry no power, so the top's power and IR figures rest on the
   specification's estimates for them.
-- CI takes about 25 to 30 minutes, against an aim of 20.
+- CI takes about 22 minutes (15 steps, commit 93d151f), against an aim of 20.
 
 ## Using the repository
 
