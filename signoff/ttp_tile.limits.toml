@@ -1,7 +1,7 @@
 # Gila-TTP sector tile, the hardened partition (eight instances of one GDS)
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 31000
 
 [limits]
 ir_drop_pct = 1.0
@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at 58% routed utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4918

@@ -77,3 +77,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_bin"
 max = 16.0
+
+# Outline of the 2:1 die around the tiles and the band, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 72920
