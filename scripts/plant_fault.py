@@ -81,9 +81,22 @@ def def_masters(source, target, old, new):
     return f"{changed} components changed from *{old} to *{new}"
 
 
+def verilog_tap(source, target, net):
+    """Connect the D pin of the first scan flop to another net."""
+    with open(source) as reader:
+        text = reader.read()
+    pattern = re.compile(r"(SDFH\w+\s+(\S+)\s*\((?:(?!;).)*?\.D\()([^)]*)(\))", re.DOTALL)
+    match = pattern.search(text)
+    if not match:
+        return "0 nets"
+    with open(target, "w") as writer:
+        writer.write(text[:match.start(3)] + net + text[match.end(3):])
+    return f"1 net changed: {match.group(2)}/D from {match.group(3).strip()} to {net}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=("spef-scale", "def-shift", "def-masters"))
+    parser.add_argument("fault", choices=("spef-scale", "def-shift", "def-masters", "verilog-tap"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--net", help="regular expression of the net to scale, the first match")
@@ -98,8 +111,10 @@ def main():
         detail = spef_scale(args.source, args.target, args.net, args.factor)
     elif args.fault == "def-shift":
         detail = def_shift(args.source, args.target, args.component, args.dx)
-    else:
+    elif args.fault == "def-masters":
         detail = def_masters(args.source, args.target, args.old, args.new)
+    else:
+        detail = verilog_tap(args.source, args.target, args.net)
     if detail.startswith("0 nets"):
         print(f"plant fault: {args.fault} changed nothing in {args.source}")
         return 1

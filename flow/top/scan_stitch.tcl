@@ -53,25 +53,6 @@ proc driving_port {net} {
     return ""
 }
 
-# Remove buffers and nets left with no load
-proc prune {net} {
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} return
-            set driver [$iterm getInst]
-        }
-        set next "NULL"
-        if {$driver ne "NULL"} {
-            if {![string match BUF* [[$driver getMaster] getName]]} return
-            set next [[$driver findITerm A] getNet]
-            odb::dbInst_destroy $driver
-        }
-        odb::dbNet_destroy $net
-        set net $next
-    }
-}
-
 # Free a scan output from its tie cell
 proc free_output {bterm} {
     set old [$bterm getNet]
@@ -230,12 +211,12 @@ proc take_nearest {x y} {
     return $best
 }
 
-# Pick top flops along the way to each tile chain and back
-# A joined chain leaves its west scan input through lead flops spaced along the line to the tile's scan input,
-# passes the tile chain, and returns west through flops spaced along the line to its scan output. No port then
-# reaches a tile across the band, and no hop crosses more than a column.
-if {$scan_lead_flops % 2} {
-    error "scan stitch: scan_lead_flops must be even, so that a tile chain shifts its scan input unchanged"
+# Pick top flops along the way back from each tile chain
+# Each tile scan input keeps the port that drives it in the RTL, through buffers only, so the tiles' inputs match
+# the RTL in functional mode. A joined chain passes the tile chain first and returns west through top flops spaced
+# along the line from the tile's scan output to its port, so that no hop crosses more than a column.
+if {$scan_return_flops % 2} {
+    error "scan stitch: scan_return_flops must be even, so that a joined chain needs no end inverter"
 }
 set joined {}
 for {set octant 0} {$octant < 8} {incr octant} {
@@ -246,13 +227,6 @@ for {set octant 0} {$octant < 8} {incr octant} {
         if {[driving_port [$tile_input getNet]] ne "scan_in\[$index\]"} {
             error "scan stitch: scan_in\[$index\] does not reach u_tile$octant/scan_in\[$chain\]"
         }
-        lassign [center [port_term "scan_in\[$index\]"]] x0 y0
-        lassign [center $tile_input] x1 y1
-        set lead {}
-        for {set step 1} {$step <= $scan_lead_flops} {incr step} {
-            set share [expr {double($step) / ($scan_lead_flops + 1)}]
-            lappend lead [take_nearest [expr {int($x0 + ($x1 - $x0) * $share)}] [expr {int($y0 + ($y1 - $y0) * $share)}]]
-        }
         lassign [center [$tile findITerm "scan_out\[$chain\]"]] x0 y0
         lassign [center [port_term "scan_out\[$index\]"]] x1 y1
         set return {}
@@ -260,7 +234,7 @@ for {set octant 0} {$octant < 8} {incr octant} {
             set share [expr {double($step) / ($scan_return_flops + 1)}]
             lappend return [take_nearest [expr {int($x0 + ($x1 - $x0) * $share)}] [expr {int($y0 + ($y1 - $y0) * $share)}]]
         }
-        lappend joined [list $index $tile $chain $lead $return]
+        lappend joined [list $index $tile $chain $return]
     }
 }
 
@@ -383,34 +357,25 @@ puts $report "# or for a tile chain: POSITION INSTANCE TILE_SCAN_IN TILE_SCAN_OU
 
 # Stitch the joined chains
 foreach entry $joined {
-    lassign $entry index tile chain lead return
+    lassign $entry index tile chain return
     set input [port_term "scan_in\[$index\]"]
     set output [port_term "scan_out\[$index\]"]
-    set tile_input [$tile findITerm "scan_in\[$chain\]"]
-    set old [$tile_input getNet]
-    $tile_input disconnect
-    prune $old
-
-    set net [hook [port_net $input] $lead]
-    $tile_input connect $net
     set net [output_net [$tile findITerm "scan_out\[$chain\]"] "tile_scan_out_$index"]
     set net [hook $net $return]
-    set inverted [expr {[llength $return] % 2}]
-    finish $net $output $inverted [lindex $return end]
+    finish $net $output 0 [lindex $return end]
 
     if {![dict exists $tile_lengths $chain]} {
         error "scan stitch: no length for tile chain $chain (TILE_CHAINS)"
     }
     set tile_length [dict get $tile_lengths $chain]
-    set length [expr {[llength $lead] + $tile_length + [llength $return]}]
+    set length [expr {$tile_length + [llength $return]}]
     if {$length > $scan_chain_limit} {
         error "scan stitch: chain $index of $length flops exceeds $scan_chain_limit"
     }
-    puts $report "chain [$input getName] [$output getName] $length $inverted"
-    record_flops $report $lead 0 0
-    puts $report "  [llength $lead] [$tile getName] scan_in\[$chain\] scan_out\[$chain\] $tile_length"
-    record_flops $report $return [expr {[llength $lead] + $tile_length}] [llength $lead]
-    puts "scan stitch: [$input getName] to [$output getName] on core_clk, [llength $lead] + [$tile getName] chain $chain ($tile_length) + [llength $return] flops[expr {$inverted ? {, end inverter} : {}}]"
+    puts $report "chain [$input getName] [$output getName] $length 0"
+    puts $report "  0 [$tile getName] scan_in\[$chain\] scan_out\[$chain\] $tile_length"
+    record_flops $report $return $tile_length 0
+    puts "scan stitch: [$input getName] to [$output getName] on core_clk, [$tile getName] chain $chain ($tile_length) + [llength $return] flops"
 }
 
 # Stitch the top's own chains

@@ -49,10 +49,9 @@ set filler_masters {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FI
 set tile_scan_chains 6
 set scan_chains 64
 set scan_chain_limit 600
-# Top flops on the way to each tile chain and on the way back
-# Eight on each side space the hops about 40 um apart on the way to column 3 and keep joined chains at 560 flops.
-set scan_lead_flops 8
-set scan_return_flops 8
+# Top flops after each tile chain
+# Sixteen space the hops back from column 3 about 20 um apart and keep joined chains at 560 flops.
+set scan_return_flops 16
 
 # Placement
 set placement_density 0.75
