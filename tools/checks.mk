@@ -98,8 +98,23 @@ grep -h '^PASS\|^FAIL\|^FIGURE' $(CHECKS)/vt/mix_*.txt $(CHECKS)/vt/leakage_*/se
 if [ $$failed = 0 ]; then echo "checks-vt: PASS"; else echo "checks-vt: FAIL"; false; fi
 endef
 
+# Scan inputs in functional mode, on the routed netlists of the tile and of the flat top
+# The top's functional constraints cut the paths from its scan inputs, and this check is their proof.
+define check_scan_inputs
+rm -rf $(CHECKS)/scan_inputs; mkdir -p $(CHECKS)/scan_inputs; \
+echo "checks-scan-inputs: views from $(CHECK_FLOW)"; \
+failed=0; for level in ttp_tile ttp_top; do \
+	echo "checks-scan-inputs: $$level"; \
+	$(call timing_check,scripts/scan_inputs.tcl,$${level},func,SS,$(CHECKS)/scan_inputs/$${level}) || failed=1; \
+done; \
+grep -h '^PASS\|^FAIL' $(CHECKS)/scan_inputs/*/session.log > $(CHECKS)/scan_inputs/verdicts.txt; \
+if [ $$failed = 0 ]; then echo "checks-scan-inputs: PASS"; else echo "checks-scan-inputs: FAIL"; false; fi
+endef
+
 checks-flat:
 	@$(check_flat)
+checks-scan-inputs:
+	@$(check_scan_inputs)
 checks-clocks:
 	@$(check_clocks)
 checks-layout:
@@ -114,18 +129,20 @@ signoff-scripts:
 	( $(check_clocks) ) || failed="$$failed checks-clocks"; \
 	( $(check_layout) ) || failed="$$failed checks-layout"; \
 	( $(check_vt) ) || failed="$$failed checks-vt"; \
+	( $(check_scan_inputs) ) || failed="$$failed checks-scan-inputs"; \
 	cat $(CHECKS)/flat/verdicts.txt $(CHECKS)/clocks/verdicts.txt $(CHECKS)/layout/verdicts.txt $(CHECKS)/vt/verdicts.txt \
-		> $(CHECKS)/verdicts.txt; \
+		$(CHECKS)/scan_inputs/verdicts.txt > $(CHECKS)/verdicts.txt; \
 	echo "signoff-scripts: $$(grep -c '^PASS' $(CHECKS)/verdicts.txt) items passed, $$(grep -c '^FAIL' $(CHECKS)/verdicts.txt) failed"; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts: FAIL in$$failed"; exit 1; fi; echo "signoff-scripts: PASS"
 
-.PHONY: checks-flat checks-clocks checks-layout checks-vt signoff-scripts
+.PHONY: checks-flat checks-clocks checks-layout checks-vt checks-scan-inputs signoff-scripts
 
 # Sign-off scripts on spoiled inputs
 # Each fault is planted in a copy under build/checks/faults and must make its script fail on the item named.
 # The flat timing runs at a 500 ps period and once without the tile's parasitics, the clock script with one
 # leaf clock net of the tile twenty times as heavy, the layout script with a tile moved 3 um into its channel,
-# the Vt mix with every RVT cell of the tile made SLVT, and the leakage without the tile's netlist.
+# the Vt mix with every RVT cell of the tile made SLVT, the leakage without the tile's netlist, and the scan
+# input check with a tile scan input tapped onto a scan flop's D pin.
 FAULTS := $(CHECKS)/faults
 
 # Expect a spoiled run to fail on its own item: name, pattern of the expected line, log, then the command
@@ -138,7 +155,7 @@ endef
 
 signoff-scripts-faults:
 	@rm -rf $(FAULTS) && mkdir -p $(FAULTS)/flat_period $(FAULTS)/flat_parasitics $(FAULTS)/clocks $(FAULTS)/layout \
-		$(FAULTS)/vt $(FAULTS)/leakage
+		$(FAULTS)/vt $(FAULTS)/leakage $(FAULTS)/scan_inputs
 	@failed=0; \
 	sed 's/-period 889 /-period 500 /' constraints/ttp_top_func.sdc > $(FAULTS)/flat_period/ttp_top_func.sdc; \
 	$(call expect_fault,flat timing period,^FAIL setup func SS,$(FAULTS)/flat_period/run.log,\
@@ -164,6 +181,11 @@ signoff-scripts-faults:
 	$(call expect_fault,leakage,^FAIL inputs: .*ttp_tile.v is missing,$(FAULTS)/leakage/run.log,\
 		$(call timing_check,scripts/leakage.tcl,ttp_tile,func,TT,$(FAULTS)/leakage,\
 			TILE_NETLIST=$(FAULTS)/leakage/ttp_tile.v)) || failed=1; \
+	$(PYTHON) scripts/plant_fault.py verilog-tap $(CHECK_TILE)/views/ttp_tile.v $(FAULTS)/scan_inputs/ttp_tile.v \
+		--net 'scan_in[0]' || failed=1; \
+	$(call expect_fault,scan inputs,^FAIL scan inputs reach only SI pins ttp_tile: .*/D \(SDFH,$(FAULTS)/scan_inputs/run.log,\
+		$(call timing_check,scripts/scan_inputs.tcl,ttp_tile,func,SS,$(FAULTS)/scan_inputs,\
+			TILE_NETLIST=$(FAULTS)/scan_inputs/ttp_tile.v)) || failed=1; \
 	if [ $$failed = 0 ]; then echo "signoff-scripts-faults: every fault caught"; \
 	else echo "signoff-scripts-faults: FAIL"; exit 1; fi
 
