@@ -35,6 +35,7 @@ foreach corner {slow fast} {
 }
 report_timing_figures final $out
 report_clock_figures "routing, extracted" $out/clock.rpt
+report_trunk_stages "routing, extracted" $out/trunk.rpt
 
 # Count cells
 set block [ord::get_db_block]

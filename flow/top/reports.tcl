@@ -196,6 +196,51 @@ proc report_clock_figures {stage file} {
     close $report
 }
 
+# Report each stage of the trunk and H-tree from the clock pin to every column tap
+# A stage's delay runs from the output of the stage before it to its own output, so it holds the wire and the
+# buffer. The distance is between the two cells' centres.
+proc report_trunk_stages {stage file} {
+    set block [ord::get_db_block]
+    set report [open $file w]
+    puts $report "# Trunk stages of ttp_top after $stage, in ps and um, midway between early and late"
+    foreach tap [lsort [lmap inst [$block getInsts] {expr {[string match clock_tap_* [$inst getName]] ? $inst : [continue]}}]] {
+        set path {}
+        set inst $tap
+        while {$inst ne "NULL"} {
+            set path [linsert $path 0 $inst]
+            set net [[$inst findITerm A] getNet]
+            set inst NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set inst [$iterm getInst]
+                }
+            }
+        }
+        foreach scene [sta::scenes] {
+            set corner [$scene name]
+            set previous 0.0
+            set previous_spot [center_of_box [[$block findBTerm core_clk] getBBox]]
+            foreach inst $path {
+                set pin [get_pins [$inst getName]/Y]
+                set arrival [lindex [clock_arrival $pin $corner core_clk] 0]
+                set spot [center_of_box [$inst getBBox]]
+                set distance [expr {abs([lindex $spot 0] - [lindex $previous_spot 0]) + abs([lindex $spot 1] - [lindex $previous_spot 1])}]
+                set input_slew [pin_slew [get_pins [$inst getName]/A] $corner]
+                puts $report [format "%-5s %-14s %-22s %-22s %6.1f um  input slew %5.1f  stage %5.1f  arrival %6.1f" \
+                    $corner [$tap getName] [$inst getName] [[$inst getMaster] getName] $distance $input_slew \
+                    [expr {$arrival - $previous}] $arrival]
+                set previous $arrival
+                set previous_spot $spot
+            }
+        }
+    }
+    close $report
+}
+
+proc center_of_box {box} {
+    list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]
+}
+
 # Report setup and hold at each corner
 proc report_timing_figures {stage out} {
     foreach scene [sta::scenes] {
