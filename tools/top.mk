@@ -69,6 +69,7 @@ $(TOP_DIR)/place/placed.png: $(TOP_DIR)/place/placed.def flow/top/picture.tcl
 		FLOW_SMALL_IMAGE=$(@D)/placed_small.png QT_QPA_PLATFORM=offscreen \
 		openroad -threads $(LAYOUT_THREADS) -no_init -no_splash -gui -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1 \
 		|| (tail -20 $(@D)/picture.log; exit 1)
+	@grep -h "^picture:" $(@D)/picture.log
 
 # Two-corner sessions from the tree on
 # The memories' typical views serve both corners, and each corner takes the tile model of its own.
@@ -140,6 +141,14 @@ $(TOP_DIR)/final/routed.png: $(TOP_DIR)/final.def flow/top/picture.tcl
 		openroad -threads $(TOP_THREADS) -no_init -no_splash -gui -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1 \
 		|| (tail -20 $(@D)/picture.log; exit 1)
 
+# Close-up of band column 3 in the routed top
+$(TOP_DIR)/final/column.png: $(TOP_DIR)/final.def flow/top/picture_column.tcl
+	@echo "picture: ttp_top column 3"
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_COLUMN=3 \
+		QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -no_init -no_splash -gui -exit \
+		flow/top/picture_column.tcl > $(@D)/picture_column.log 2>&1 || (tail -20 $(@D)/picture_column.log; exit 1)
+	@grep -h "^picture:" $(@D)/picture_column.log
+
 # Hand-off views
 # Each timing model is written in a session with its corner alone, since a session with several gives every
 # model the slow corner's clock to output. Each reads the tile model of its corner.
@@ -203,7 +212,7 @@ top-picture: $(TOP_DIR)/place/placed.png
 top-check: $(TOP_DIR)/place/check.txt
 top-cts: $(TOP_DIR)/cts/cts.def
 top-route: $(TOP_DIR)/route/route.def
-top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/final/routed.png
+top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/final/routed.png $(TOP_DIR)/final/column.png
 top-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/ttp_top_$(corner).lib)
 top: top-final top-views
 .PHONY: top-cts top-route top-final top-views top top-synth top-floorplan top-place top-picture top-check top-check-faults top-early
