@@ -73,10 +73,12 @@ set_output_delay {*}$core_outside -max 445 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # scan_en holds every scan flop on its D input in this mode, so no scan input carries data into a register. The
 # tiles' timing models keep their scan inputs' checks for the shift mode and cannot see scan_en, so the paths from
-# these ports get a second cycle for setup and keep their hold check. The scan input check of the routed
-# netlists shows that a scan input reaches only buffers and the SI pins of scan flops whose SE follows scan_en.
-set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
-set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
+# these ports get a second cycle for setup and keep their hold check. Both count in cycles of the capturing clock,
+# because scan_in[63] feeds axi_clk flops and a hold count in core_clk cycles would ask for 889 ps of delay there.
+# The scan input check of the routed netlists shows that a scan input reaches only buffers and the SI pins of scan
+# flops whose SE follows scan_en.
+set_multicycle_path -setup -end 2 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold -end 1 -from [get_ports {scan_in[*]}]
 
 # Resets
 # core_rst_n is asynchronous at the pin and meets only the first stage of its synchronizer. Bound that wire to

@@ -289,7 +289,7 @@ set_false_path -setup -from [get_ports scan_en]
 
 # Buffer the inputs that still meet gates
 # Sign-off wants a buffer at every port. Placement buffered most inputs for load, but some go straight into
-# gates or registers, and these get a buffer beside their pin. Setup repair takes port buffers out again where
+# gates, registers or a tile's pin, and these get a buffer beside their pin. Setup repair takes port buffers out again where
 # that gains time, so every port net and the buffers on it are kept as they are from here on.
 set buffered 0
 set kept 0
@@ -304,7 +304,7 @@ foreach port [$block getBTerms] {
         set master [$inst getMaster]
         if {[string match BUF* [$master getName]]} {
             lappend buffers [$inst getName]
-        } elseif {![$master isBlock]} {
+        } else {
             set gates 1
         }
     }

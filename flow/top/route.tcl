@@ -60,6 +60,34 @@ if {$violations > 0} {
     error "route: detailed routing left $violations violations, listed in $out/drc.rpt"
 }
 
+# Route again the nets with a faulty wire
+# The router can leave a loop in a net without counting a violation. Those nets are torn up and routed again on
+# their global routes, once.
+with_output_to_variable wiring {set faults [check_wiring -verbose]}
+set torn {}
+foreach {line name} [regexp -all -inline -line {^[A-Za-z ]+ (\S+) [MV]\d+ \(} $wiring] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "route: no net $name of the wiring check"
+    }
+    if {[lsearch -exact $torn $name] < 0 && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend torn $name
+    }
+}
+if {$faults > 0} {
+    puts "route: $faults wiring faults, [llength $torn] nets routed again: [lrange $torn 0 9]"
+    if {[llength $torn] == 0} {
+        error "route: $faults wiring faults on no net that the check names"
+    }
+    detailed_route -output_drc $out/drc_again.rpt -verbose 1
+    set violations [count_violations $out/drc_again.rpt]
+    puts "route: $violations router DRC violations after routing again"
+    if {$violations > 0} {
+        error "route: routing again left $violations violations, listed in $out/drc_again.rpt"
+    }
+}
+
 # Fill the rows and check again
 filler_placement $filler_masters
 global_connect

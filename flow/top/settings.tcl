@@ -77,5 +77,6 @@ set clock_balance_tolerance 8.0
 set scan_enable_fanout_limit 100
 
 # Timing repair
-# Hold is repaired 5 ps beyond the SDC margin, for the changes that routing brings.
-set hold_margin 5.0
+# Hold is repaired 10 ps beyond the SDC margin, for the changes that routing brings. At 5 ps, sign-off read
+# +1.1 ps at FF on an input port path where the flow's final stage read +3.4 ps.
+set hold_margin 10.0
