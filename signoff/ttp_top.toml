@@ -11,6 +11,11 @@ synth = "build/flow/ttp_top/synth/ttp_top.v"
 def = "build/flow/ttp_top/final.def"
 gds = "build/flow/ttp_top/final.gds"
 
+# Tile current for power and IR drop: the tile's own run on the same workload (2.08 mW), counted for each copy
+# in every run, partial ones included. Bring it up to date from the tile's run after any change to the tile.
+[power]
+macro_mw.ttp_tile = 2.08
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ttp_top_func.sdc"]
