@@ -203,8 +203,11 @@ The first placements of the tile and the top showed two more cases.
    * - L1
      - With the tile chains wired straight to the west scan ports, the scan outputs of the east
        tiles missed their 445 ps functional budget by 43.3 and 35.8 ps.
-     - Each tile chain is joined with 8 top flops on the way in and 8 on the way out, near the
-       tile, and the joined chain goes to the port.
+     - Each tile chain's scan output returns to the port through 16 top flops spaced along the
+       way. (The first fix also put 8 top flops ahead of each tile chain. That rewired the tile
+       scan inputs away from their RTL ports, which the equivalence and RTL checks reported as a
+       difference, so the inputs now come straight from their ports, with a functional multicycle
+       and the scan input check as its proof.)
      - fixed in the design
      - top placement run, scan chain report of the placed top
    * - L2

@@ -937,34 +937,41 @@ M5 straps of a macro grid.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add: 1.0%
 (6.3 mV) for the tile and 2.0% (12.6 mV) for the top. The top's IR check must count the current of
-the eight tiles. The tile's timing model carries no power, so the top's check takes each tile's
-power from the tile's own routed run, and counts 3 mW for each 256x64 macro and 2 mW for each
-128x64 macro, since their models carry none. The M8 and M9 mesh is sized from the estimate below
-before any routed figure exists.
+the eight tiles. The tile's timing model carries no power, so the top's configuration gives each
+tile the power of the tile's own routed run, 2.08 mW (2.97 mA at 0.7 V). The memories count twice.
+The kit's Liberty gives each memory's clock pin 1.345 pJ on each edge and 128.9 µW of leakage,
+3.16 mW at 1.125 GHz for either size, and the limits add 3 mW for each 256x64 macro and 2 mW for
+each 128x64 macro on top of it. The M8 and M9 mesh was sized from the estimate below, before any
+routed figure existed.
 
 .. list-table::
    :header-rows: 1
 
    * - Consumer
-     - Power (estimate)
+     - Plan (estimate)
+     - Counted at sign-off
    * - Eight tiles
      - 8 × 5 mW
-   * - Top logic
+     - 8 × 2.08 mW
+   * - Top logic, clock network included
      - 10 mW
+     - 7.9 mW
    * - Twelve history macros
      - 36 mW
+     - 73.9 mW (37.9 mW Liberty, 36 mW added)
    * - Two weight macros
      - 4 mW
+     - 10.3 mW (6.3 mW Liberty, 4 mW added)
    * - Total
      - 90 mW, 143 mA at 0.63 V
+     - 108.7 mW, 155 mA at 0.7 V
 
-The tile and top logic figures were estimates from the cell counts. The first full pass measured
-2.08 mW for each routed tile and 108.6 mW for the whole partition in the bench's workload run, of
-which 100.8 mW is in the memories and the tiles (record: first sign-off of both levels). The
-memories' share is the estimate above, because their models carry no power. On that load the
-first grid, with stacks from M6 straight to M9, dropped 2.03% (VDD) and 2.39% (VSS) at a weight
-memory, and the grid described above drops 1.62% and 1.80% (record: top power grid and trunk
-repeaters).
+The counted figures come from the bench's workload run at TT, 0.7 V and 1.125 GHz (record: power
+of the top by part). The memories' 84.2 mW holds both the Liberty figure and the estimate, so it is
+an estimate and on the safe side. On that load the first grid, with stacks from M6 straight to M9,
+dropped 2.03% (VDD) and 2.39% (VSS) at a weight memory, and the grid described above drops 1.62%
+and 1.80% (record: top power grid and trunk repeaters). The mesh sized for 90 mW therefore holds
+the counted 108.7 mW, of which 40 mW counts the memories a second time.
 
 
 Vt plan and leakage recovery
@@ -1010,8 +1017,16 @@ chain with an odd number of inverting stages ends on an inverter, so that ``scan
 gate is an ``ICGx1`` cell behind ``ttp_clock_gate``, with its test enable tied to ``scan_en``.
 
 Each tile has six chains of 543 or 544 flops, 3,261 in all, on its ports ``scan_in[c]`` and
-``scan_out[c]``. At the top, every tile chain is joined with top flops near it, so that no tile
-chain runs straight across the die to the west ports.
+``scan_out[c]``. At the top, each tile scan input is driven by its own top port through buffers
+only, as the RTL wires it, and each tile scan output returns to the west ports through 16 top
+flops spaced along the way, so that no tile output runs straight across the die.
+
+In ``func`` the scan inputs carry no data, because ``scan_en`` holds every scan flop on its D
+input. The tile's timing model cannot see that and keeps its scan inputs' checks, so the top's
+functional constraints give the paths from ``scan_in`` a second cycle for setup and keep their
+hold check. The scan input check (``make checks-scan-inputs``) shows on the routed netlists of the
+tile and of the flat top that every scan input reaches only buffers, inverters and SI pins, and
+that the SE pin of each such flop follows ``scan_en`` through buffers and inverter pairs.
 
 .. list-table::
    :header-rows: 1
@@ -1020,7 +1035,7 @@ chain runs straight across the die to the west ports.
      - Contents
      - Flops per chain
    * - 0 to 47
-     - 8 top flops, chain *c* of tile *t* (chain 6t+c), then 8 top flops
+     - chain *c* of tile *t* (chain 6t+c), then 16 top flops
      - 559 or 560
    * - 48 to 62
      - top ``core_clk`` flops
