@@ -4,23 +4,20 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
-mkdir -p "$out"
-passed=0
-failed=0
-missed=()
+rm -rf "$out/status"
+mkdir -p "$out/status"
 
-# Run one named step, keep its log, count the outcome
+# Run one named step, keep its log and its outcome
 step() {
     local name=$1
     shift
     echo "test: $name"
     local start=$SECONDS
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo passed > "$out/status/$name"
         echo "test: $name passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        missed+=("$name")
+        echo failed > "$out/status/$name"
         echo "test: $name FAILED in $((SECONDS - start)) s"
         tail -25 "$out/$name.log"
     fi
@@ -46,27 +43,50 @@ vectors_current() {
 step model python3 model/test_model.py
 step vectors vectors_current
 
-# Function at both levels
-step top_function signoff_step "$out/top_function.signoff" run signoff/ttp_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
-step tile_function signoff_step "$out/tile_function.signoff" run signoff/ttp_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/tile_function"
+# Function at both levels, then the four-state reset and latency on the RTL
+function_checks() {
+    step top_function signoff_step "$out/top_function.signoff" run signoff/ttp_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
+    step tile_function signoff_step "$out/tile_function.signoff" run signoff/ttp_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/tile_function"
+    step reset_rtl make sim-reset-rtl
+    step latency make sim-latency
+}
 
-# Four-state reset and latency on the RTL
-step reset_rtl make sim-reset-rtl
-step latency make sim-latency
+# Tile flow through placement, its equivalence and its floorplan targets, then the top through placement
+flow_checks() {
+    step tile_place make tile-place
+    step tile_equiv make tile-equiv
+    step tile_floorplan make tile-check
+    step tile_vt make tile-vt
+    step tile_early signoff_step "$out/tile_early.signoff" run signoff/ttp_tile.toml --early build/flow/ttp_tile/place/placed.def --out "$out/tile_early"
+    step top_place make tile-views top-place
+    step top_floorplan make top-check
+    step top_vt make top-vt
+    step top_early signoff_step "$out/top_early.signoff" run signoff/ttp_top.toml --early build/flow/ttp_top/place/placed.def --out "$out/top_early"
+}
 
-# Tile flow through placement, its equivalence and its floorplan targets
-step tile_place make tile-place
-step tile_equiv make tile-equiv
-step tile_floorplan make tile-check
-step tile_vt make tile-vt
-step tile_early signoff_step "$out/tile_early.signoff" run signoff/ttp_tile.toml --early build/flow/ttp_tile/place/placed.def --out "$out/tile_early"
+# Run the two groups side by side
+# The function runs take eight jobs and the layout flow about as many threads, and neither reads the other's
+# results, so together they take about as long as the longer one.
+function_checks &
+function_group=$!
+flow_checks &
+flow_group=$!
+wait "$function_group" "$flow_group"
 
-# Top flow through placement with the tiles as blocks
-step top_place make tile-views top-place
-step top_floorplan make top-check
-step top_vt make top-vt
-step top_early signoff_step "$out/top_early.signoff" run signoff/ttp_top.toml --early build/flow/ttp_top/place/placed.def --out "$out/top_early"
-
+# Count every step, a step without an outcome as failed
+steps=(model vectors top_function tile_function reset_rtl latency tile_place tile_equiv tile_floorplan tile_vt
+    tile_early top_place top_floorplan top_vt top_early)
+passed=0
+failed=0
+missed=()
+for name in "${steps[@]}"; do
+    if [ "$(cat "$out/status/$name" 2> /dev/null)" = passed ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        missed+=("$name")
+    fi
+done
 if [ "$failed" -gt 0 ]; then
     echo "missed: ${missed[*]}"
 fi
