@@ -183,7 +183,7 @@ signoff-scripts-faults:
 			TILE_NETLIST=$(FAULTS)/leakage/ttp_tile.v)) || failed=1; \
 	$(PYTHON) scripts/plant_fault.py verilog-tap $(CHECK_TILE)/views/ttp_tile.v $(FAULTS)/scan_inputs/ttp_tile.v \
 		--net 'scan_in[0]' || failed=1; \
-	$(call expect_fault,scan inputs,^FAIL scan inputs reach only SI pins ttp_tile: .*/D \(SDFH,$(FAULTS)/scan_inputs/run.log,\
+	$(call expect_fault,scan inputs,^FAIL scan inputs reach only SI pins ttp_tile: .*/D .SDFH,$(FAULTS)/scan_inputs/run.log,\
 		$(call timing_check,scripts/scan_inputs.tcl,ttp_tile,func,SS,$(FAULTS)/scan_inputs,\
 			TILE_NETLIST=$(FAULTS)/scan_inputs/ttp_tile.v)) || failed=1; \
 	if [ $$failed = 0 ]; then echo "signoff-scripts-faults: every fault caught"; \
