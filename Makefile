@@ -156,10 +156,10 @@ $(1)_view_corners := ss tt ff
 
 $$($(1)_dir)/views.sha: $$($(1)_dir)/final.gds FORCE
 	$$(call stamp,$$($(1)_dir)/final/final.odb $$($(1)_dir)/final/$(1).spef $$($(1)_dir)/final/$(1).v \
-		$$($(1)_dir)/final.gds $$($(1)_dir)/place/scan_chains.txt $$($(1)_sdc) $$($(1)_layout) \
+		$$($(1)_dir)/final.gds $$($(1)_dir)/place/scan_chains.txt $$($(1)_sdc) constraints/$(1)_shift.sdc $$($(1)_layout) \
 		flow/$$($(1)_short)/views.tcl flow/$$($(1)_short)/abstract.tcl tools/flow.mk)
 
-$$($(1)_views)/$(1).sdc: $$($(1)_dir)/views.sha
+$$($(1)_views)/$(1)_func.sdc: $$($(1)_dir)/views.sha
 	@echo "views: $(1)"
 	@rm -rf $$(@D) && mkdir -p $$(@D)/logs
 	@cp $$($(1)_dir)/final.gds $$(@D)/$(1).gds
@@ -167,12 +167,13 @@ $$($(1)_views)/$(1).sdc: $$($(1)_dir)/views.sha
 	@FLOW_TOP=$(1) FLOW_DB=$$($(1)_dir)/final/final.odb \
 		$$(call layout,flow/$$($(1)_short)/abstract.tcl,$$(@D),logs/abstract) || (tail -20 $$(@D)/logs/abstract.log; exit 1)
 	@grep -h "^views:" $$(@D)/logs/abstract.log
+	@grep -v '^\s*set_driving_cell' constraints/$(1)_shift.sdc > $$(@D)/$(1)_shift.sdc
 	@grep -v '^\s*set_driving_cell' $$($(1)_sdc) > $$@.new
 	@mv $$@.new $$@
 
 $$($(1)_views)/$(1)_%.lib: MACRO_LIBS = $$($(1)_macro_libs)
 $$($(1)_views)/$(1)_%.lib: MACRO_LEFS = $$($(1)_macro_lefs)
-$$($(1)_views)/$(1)_%.lib: $$($(1)_views)/$(1).sdc
+$$($(1)_views)/$(1)_%.lib: $$($(1)_views)/$(1)_func.sdc
 	@echo "views: $(1) $$*"
 	@FLOW_TOP=$(1) FLOW_CORNER=$$(subst ss,SS,$$(subst tt,TT,$$(subst ff,FF,$$*))) FLOW_DB=$$($(1)_dir)/final/final.odb \
 		FLOW_SDC=$$< FLOW_SPEF=$$(@D)/$(1).spef \
