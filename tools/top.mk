@@ -157,12 +157,12 @@ TOP_VIEW_CORNERS := ss tt ff
 
 $(TOP_DIR)/views.sha: $(TOP_DIR)/final.gds FORCE
 	$(call stamp,$(TOP_DIR)/final/final.odb $(TOP_DIR)/final/ttp_top.spef $(TOP_DIR)/final/ttp_top.v \
-		$(TOP_DIR)/final.gds $(TOP_DIR)/place/scan_chains.txt $(TILE_LIBS) $(TOP_SDC) $(TOP_LAYOUT) \
+		$(TOP_DIR)/final.gds $(TOP_DIR)/place/scan_chains.txt $(TILE_LIBS) $(TOP_SDC) constraints/ttp_top_shift.sdc $(TOP_LAYOUT) \
 		flow/top/reports.tcl flow/top/views.tcl flow/top/abstract.tcl tools/flow.mk tools/top.mk)
 
-$(TOP_VIEWS)/ttp_top.sdc: MACRO_LEFS = $(TOP_MACRO_LEFS)
-$(TOP_VIEWS)/ttp_top.sdc: MACRO_LIBS =
-$(TOP_VIEWS)/ttp_top.sdc: $(TOP_DIR)/views.sha
+$(TOP_VIEWS)/ttp_top_func.sdc: MACRO_LEFS = $(TOP_MACRO_LEFS)
+$(TOP_VIEWS)/ttp_top_func.sdc: MACRO_LIBS =
+$(TOP_VIEWS)/ttp_top_func.sdc: $(TOP_DIR)/views.sha
 	@echo "views: ttp_top"
 	@rm -rf $(@D) && mkdir -p $(@D)/logs
 	@cp $(TOP_DIR)/final.gds $(@D)/ttp_top.gds
@@ -170,12 +170,13 @@ $(TOP_VIEWS)/ttp_top.sdc: $(TOP_DIR)/views.sha
 	@FLOW_TOP=ttp_top FLOW_DB=$(TOP_DIR)/final/final.odb \
 		$(call layout,flow/top/abstract.tcl,$(@D),logs/abstract) || (tail -20 $(@D)/logs/abstract.log; exit 1)
 	@grep -h "^views:" $(@D)/logs/abstract.log
+	@grep -v '^\s*set_driving_cell' constraints/ttp_top_shift.sdc > $(@D)/ttp_top_shift.sdc
 	@grep -v '^\s*set_driving_cell' $(TOP_SDC) > $@.new
 	@mv $@.new $@
 
 $(TOP_VIEWS)/ttp_top_%.lib: MACRO_LEFS = $(TOP_MACRO_LEFS)
 $(TOP_VIEWS)/ttp_top_%.lib: private MACRO_LIBS = $(TOP_MACRO_LIBS) $(TILE_LIB_DIR)/ttp_tile_$*.lib
-$(TOP_VIEWS)/ttp_top_%.lib: $(TOP_VIEWS)/ttp_top.sdc
+$(TOP_VIEWS)/ttp_top_%.lib: $(TOP_VIEWS)/ttp_top_func.sdc
 	@echo "views: ttp_top $*"
 	@FLOW_TOP=ttp_top FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_DB=$(TOP_DIR)/final/final.odb \
 		FLOW_SDC=$< FLOW_SPEF=$(@D)/ttp_top.spef \
