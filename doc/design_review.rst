@@ -219,3 +219,49 @@ The first placements of the tile and the top showed two more cases.
      - fixed in the design
      - floorplan check item "chain ends" in CI, sign-off's crossings check (record: scan chain
        ending on a synchronizer)
+
+Closure findings
+================
+
+The closure of both levels showed five more cases (record: closure sign-off of both levels).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 30 12 15
+
+   * - Case
+     - Failing case
+     - Fix
+     - Disposition
+     - Covered by
+   * - C1
+     - The top's equivalence and RTL comparison fail on the 48 tile scan inputs, which the
+       stitching drives from top flops where the RTL drives them from top ports. It was first
+       listed as a limit of the sign-off command, which it is not.
+     - Each tile scan input keeps its port, through buffers only. In ``func`` the paths from the
+       scan inputs get a second cycle, with the scan input check as the proof.
+     - fixed in the design
+     - sign-off's equiv and rtl checks, ``make checks-scan-inputs`` and its planted fault
+   * - C2
+     - A hold multicycle counted in ``core_clk`` cycles puts about 900 ps of hold buffers on
+       ``scan_in[63]``, which feeds the ``axi_clk`` chain, and leaves 15 ps of setup.
+     - Both multicycles count in cycles of the capturing clock (``-end``).
+     - fixed in the constraints
+     - sign-off's slack check
+   * - C3
+     - Two scan inputs meet their tile's pin with no buffer, which sign-off's port buffer item
+       fails.
+     - Every input port that meets anything but a buffer gets one beside its pin.
+     - fixed in the flow
+     - sign-off's electrical check
+   * - C4
+     - The router leaves one net with a loop and counts no violation.
+     - The route stage tears up every net that the wiring check names and routes it again once.
+     - fixed in the flow
+     - the route stage's wiring check
+   * - C5
+     - At a 5 ps hold margin the top reads +1.1 ps of hold at FF on hit input ports, because
+       detailed routes come out faster than the global-route estimate that the repair used.
+     - Hold is repaired 10 ps beyond the constraints. Sign-off reads +3.5 ps.
+     - mitigated, thin margin listed as open
+     - sign-off's slack check, flat timing (record: top hold margin at the fast corner)

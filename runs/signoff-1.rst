@@ -44,6 +44,11 @@ limit. The IR and DRC misses are the top's power grid: its M6 to M9 via stacks i
 the M7 width and V6 spacing rules, and the weight memories at the east end see 2.0% and 2.4% of
 drop. DRC ran on 36 of the die's windows, so the marker counts are samples.
 
+Correction (record "Closure sign-off of both levels"): the equivalence and RTL misses were not a
+limit of the sign-off command. They came from the scan stitching, which drove the tile scan
+inputs from top flops where the RTL drives them from top ports. With each tile scan input driven
+by its own port through buffers, both checks pass at the top, and the pending rows are gone.
+
 Figures
 -------
 

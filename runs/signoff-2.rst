@@ -21,6 +21,11 @@ ports, so the configuration cannot name a hardened block's scan pins, and the ro
 ``signoff/pending`` as the command's limit. The scan flush simulation of the routed top with its
 tiles stands in for them, and the tile's own equivalence passes.
 
+Correction (record "Closure sign-off of both levels"): the equivalence and RTL misses were not a
+limit of the sign-off command. They came from the scan stitching, which drove the tile scan
+inputs from top flops where the RTL drives them from top ports. With each tile scan input driven
+by its own port through buffers, both checks pass at the top, and the pending rows are gone.
+
 Figures
 -------
 

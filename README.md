@@ -8,69 +8,74 @@ raw hits of an eight-bin window out of a 32-bin history. It is built on ASAP7 fo
 slow corner, as eight instances of one hardened sector tile (`ttp_tile`) around a top level
 (`ttp_top`) with 14 SRAM macros.
 
-![Routed top level](runs/ttp_top_routed.png)
+![Placed top level](runs/ttp_top_placed_small.png)
 
-The picture is the routed top (`make top-final`, commit 4b59cda): tiles 7 to 4 in the north row
-and 0 to 3 in the south row, the hit wires crossing them on M7 to the band, and the band with the
-feeders, the history and weight memories and the classifier. `runs/ttp_tile_routed.png` shows the
-routed tile (`make tile-final`, commit 5be5aa9).
+The picture is the placed top of commit 10ff053 (`make top-picture`): tiles 7 to 4 in the north
+row and 0 to 3 in the south row, and between them the band with its cells (yellow), the twelve
+history memories and the two weight memories. `runs/ttp_top_placed.png` is the full-size copy,
+`runs/ttp_top_column.png` a close-up of band column 3, and `runs/ttp_top_routed.png` and
+`runs/ttp_tile_routed.png` show the routed top and tile.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS and have their hand-off views. The tile
-signs off (`SIGNOFF PASS`, runs/signoff-1.rst). The top's sign-off run on commit 4b59cda is
-recorded in runs/signoff-2.rst: it passes every check but two, equivalence and the RTL comparison,
-which fail on the tile scan inputs that the scan stitching rewires and that the sign-off
-command has no way to name for a hardened block. Those two stand in `signoff/pending` as the
-command's limit, with the scan flush simulation standing in. The project's own scripts and
-simulations pass (`make signoff-scripts`, `make sim-checks`). The leakage ECO has not run.
+Both levels are signed off at commit 10ff053: one `make signoff` run from a clean checkout rebuilt
+both levels to GDS and views, gave `SIGNOFF PASS` for `ttp_tile` and for `ttp_top`, and every
+script and simulation of the project passed (runs/signoff-3.rst). `signoff/pending` is empty. The
+leakage ECO, its sign-off, the hand-off views built from it, the integration notes and release
+1.0 are not done yet.
 
 **RTL freeze.** The RTL is frozen at commit f6b4a21, the last commit that changed `rtl/`. A later
 RTL change needs a reason from a report, a review finding or a failing test.
 
-The figures below come from the runs named in the last column: the top and the scripts of commit
-4b59cda, with the tile of commit 5be5aa9, whose layout is unchanged since.
+Every figure below comes from the clean run at commit 10ff053 (runs/signoff-3.rst) unless the
+last column names another record.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core_clk 889 ps at SS, setup | tile +46.4 ps, top +38.0 ps (sign-off); flat +31.0 ps | runs/signoff-1.rst, runs/signoff-2.rst |
-| Hold at FF | tile +13.3 ps, top +9.9 ps (sign-off); flat +9.1 ps | runs/signoff-1.rst, runs/signoff-2.rst |
-| Shift mode (200 MHz), both levels | setup +1,921.7 ps, hold +9.1 ps (flat) | runs/signoff-2.rst |
-| Insertion delay at most 595 ps (target 450) | 509 ps at SS, pin to the latest memory or tile register | runs/signoff-2.rst |
-| Skew at most 100 ps block-wide, 80 ps in a tile | 45.9 ps and 12.9 ps at SS | runs/signoff-2.rst |
-| Port registers within 30 ps of the mean | top -10.6 to +15.5 ps, tile -7.1 to +3.7 ps | runs/signoff-2.rst |
-| Clock slew at TT at most 60 ps, every tree pin | tile 39.8 ps, top 51.1 ps | runs/signoff-2.rst |
-| Throughput at most 16 cycles a bin | 16.0 (bench workload run) | runs/signoff-2.rst |
-| At most 11 cycles from the hit input register to the gated sums | 8 cycles | runs/signoff-2.rst |
-| Tile routed utilization 58 % | 58.1 % | runs/tile-route-1.rst |
-| Channels between tiles at most 12 um | 12.000 um, no cells | runs/signoff-2.rst |
-| Die 2:1 | 381.888 x 190.944 um | runs/signoff-2.rst |
-| Static IR drop 1.0 % tile, 2.0 % top | tile passes; top 1.62 % (VDD), 1.80 % (VSS) | runs/top-grid-1.rst |
-| DRC, LVS | clean at both levels (top DRC on sampled windows) | runs/signoff-1.rst, runs/signoff-2.rst |
-| SLVT at most 25 %, RVT at least 35 % per level | tile 0.2 % / 97.1 %, top 6.8 % / 82.1 % | runs/signoff-2.rst |
-| TT leakage (the ECO's starting figure) | tile 3.46 uW, top 53.1 uW in cells | runs/signoff-2.rst |
-| Coverage at least 90 % of lines and branches | top 99.8 % / 99.4 %, tile 100 % / 100 % | runs/mutants-2.rst |
-| Mutants (26 of 30, 14 of 20 in control) | top 29 / 18, tile 30 / 20 | runs/mutants-2.rst |
-| Scan chains at most about 600 flops, flushed | 64 top chains up to 560 flops, all flushed on the routed netlists | runs/signoff-2.rst |
-| No control output unknown after reset, also after a scan shift | passes on the RTL and the routed netlists | runs/signoff-2.rst |
+| core_clk 889 ps at SS, setup | tile +46.4 ps, top +40.4 ps (sign-off); flat +34.0 ps | runs/signoff-3.rst |
+| Hold at FF | tile +13.3 ps, top +3.5 ps (sign-off); flat +3.3 ps, all on hit input ports | runs/top-hold-1.rst |
+| Shift mode (200 MHz), both levels | top setup +1,917.4 ps, hold +3.5 ps (sign-off); flat setup +1,916.9 ps | runs/signoff-3.rst |
+| Insertion delay at most 595 ps (target 450) | 494.3 ps at SS, pin to the latest memory clock pin; target missed | runs/signoff-3.rst, runs/top-trunk-1.rst |
+| Pin to column tap (target 200 ps) | 237 to 243 ps at SS; target missed | runs/top-trunk-1.rst |
+| Skew at most 100 ps block-wide, 80 ps in a tile | 53.6 ps and 12.9 ps at SS | runs/signoff-3.rst |
+| Port registers within 30 ps of the mean | top -12.3 to +12.7 ps, tile -7.1 to +3.7 ps at SS | runs/signoff-3.rst |
+| Clock slew at TT at most 60 ps, every tree pin | tile 39.8 ps, top 44.1 ps | runs/signoff-3.rst |
+| Throughput at most 16 cycles a bin | 16.0 (bench workload run) | runs/signoff-3.rst |
+| At most 11 cycles from the hit input register to the gated sums | 8 cycles | runs/signoff-3.rst |
+| Die area at most 4,918 um2 (tile) and 72,920 um2 (top) | 4,917.3 um2 and 72,919.2 um2 | runs/signoff-3.rst |
+| Tile cells at most 31,000 (a ceiling) | 15,375 after synthesis | runs/signoff-3.rst |
+| Tile routed utilization 58 % | 58.1 % | runs/signoff-3.rst |
+| Channels between tiles at most 12 um | 12.000 um, no cells | runs/signoff-3.rst |
+| Die 2:1 | 381.888 x 190.944 um | runs/signoff-3.rst |
+| Static IR drop 1.0 % tile, 2.0 % top | tile 0.21 %, top 1.80 % | runs/signoff-3.rst |
+| DRC, LVS | clean at both levels (DRC on sampled windows) | runs/signoff-3.rst |
+| SLVT at most 25 %, RVT at least 35 % per level | tile 0.2 % / 97.1 %, top 5.6 % / 82.1 % | runs/signoff-3.rst |
+| TT leakage (the ECO's starting figure) | tile 3.46 uW, top 44.7 uW in cells, 1,849 uW with the memories (estimate) | runs/signoff-3.rst |
+| Power (bench workload, TT) | 108.8 mW, an estimate (memories counted twice) | runs/power-1.rst |
+| Coverage at least 90 % of lines and branches | top 99.8 % / 99.4 %, tile 100 % / 100 % | runs/signoff-3.rst |
+| Mutants (26 of 30, 14 of 20 in control) | top 29 / 18, tile 30 / 20 | runs/signoff-3.rst |
+| Scan chains at most about 600 flops, flushed | 64 top chains up to 560 flops, all flushed on the routed netlists | runs/signoff-3.rst |
+| No control output unknown after reset, also after a scan shift | passes on the RTL and the routed netlists | runs/signoff-3.rst |
 
-Open items, besides the rows of `signoff/pending`:
+Open items:
 
-- The sign-off command cannot name a hardened block's scan pins as inserted, so the top's
-  equivalence and RTL checks fail on the 48 tile scan inputs; the scan flush simulation of the
-  routed top with its tiles stands in, and equivalence of the routed tile with its RTL passes.
-- The top's clock trunk costs the plan's targets of 200 ps to the column taps (239 to 241 ps) and
-  450 ps of insertion (509 ps); the limits hold.
-- Fast-corner hold at the top is thin (+9.9 ps in sign-off, +9.1 ps flat).
-- Two mutants of the top survive that change only `s_axi_rdata` while `s_axi_rvalid` is 0, which
-  the interface leaves open; one survivor (91) is believed equivalent, without a proof.
+- The plan's clock targets are missed while the limits hold: 494 ps of insertion against 450 ps,
+  and 237 to 243 ps from the pin to the column taps against 200 ps. One attempt at the trunk was
+  slower and was not kept (runs/top-trunk-1.rst). The latest arrival is set by the column-2 clock
+  gates' registers, about 236 ps below their tap.
+- Fast-corner hold at the top is thin: +3.5 ps in sign-off and +3.3 ps flat, on the hit input
+  ports (runs/top-hold-1.rst).
+- The RTL comparison at the top passes with 126 of 22,263 compare points (perceptron products and
+  partial sums) resting on 20,000 random cycles rather than a proof.
+- The memories are counted twice in power and IR drop: the kit's Liberty gives each memory
+  3.16 mW, and the limits add 3 mW or 2 mW as the specification's estimate. The figures err on the
+  safe side (runs/power-1.rst).
+- Two mutants of the top survive that change only `s_axi_rdata` while `s_axi_rvalid` is 0,
+  which the interface leaves open. Mutant 91 is believed equivalent, without a proof yet.
 - The receiver may hold `rd_ready` low for about 51 cycles in one stretch at the accept age limit,
   below the plan's "about 64", because an overrun is flagged when the slot's tag changes.
-- The locked planned cell counts (48,000 for the tile, 36,000 for the top) are twice the
-  specification's estimates of 24,000 and 18,000.
-- The memory models carry no power, so the top's power and IR figures rest on the
-  specification's estimates for them.
-- CI takes about 22 minutes (15 steps, commit 93d151f), against an aim of 20.
+- The lock check could not compare the limits in the clean run, which ran outside the project's
+  usual folder; `signoff lock` passes in the working copy.
 
 ## Using the repository
 
@@ -80,7 +85,7 @@ Open items, besides the rows of `signoff/pending`:
 | `make signoff` | both levels to GDS and views, `signoff run` on the tile and then the top, the scripts and simulations below |
 | `make tile`, `make top` | a level through synthesis, floorplan, scan, placement, clock tree, routing, GDS and views |
 | `make views` | the hand-off views of both levels |
-| `make signoff-scripts` | flat timing, the clock report, layout figures, Vt mix and TT leakage |
+| `make signoff-scripts` | flat timing, the clock report, layout figures, Vt mix and TT leakage, the scan input check |
 | `make sim-checks` | scan flush of both levels, four-state reset and latency simulations |
 | `make signoff-scripts-faults`, `make sim-faults` | each own check on a spoiled input, which must fail |
 | `make tile-equiv` | proves the placed tile equal to the RTL |
@@ -94,11 +99,11 @@ committed after a change that moves them.
 
 | Level | Folder | Contents |
 |---|---|---|
-| tile | `build/flow/ttp_tile/views/` | `ttp_tile.gds`, `.lef`, `.v`, `.spef`, `.sdc`, `ttp_tile_ss.lib`, `_tt.lib`, `_ff.lib`, `scan_chains.txt` |
+| tile | `build/flow/ttp_tile/views/` | `ttp_tile.gds`, `.lef`, `.v`, `.spef`, `ttp_tile_func.sdc`, `_shift.sdc`, `ttp_tile_ss.lib`, `_tt.lib`, `_ff.lib`, `scan_chains.txt` |
 | top | `build/flow/ttp_top/views/` | the same for `ttp_top` |
 
-Each Liberty model is written in a session with its corner alone, from an SDC without
-`set_driving_cell`. The SRAM models are typical only, so figures that rest on them are estimates.
+Each Liberty model is written in a session with its corner alone, from the functional SDC without
+`set_driving_cell`, and the view SDCs of both modes leave it out too. The SRAM models are typical only, so figures that rest on them are estimates.
 
 Build results go to `build/`, which is best made a link to a cache folder. Every stage is redone
 when the content of its inputs changes.
