@@ -237,25 +237,34 @@ top-vt: $(BUILD)/ttp_top/place/placed.def
 # Simulation checks: scan flush, four-state reset and latency
 include tools/sim.mk
 
-# Hand-off views of both levels
-views: tile-views top-views
+# Equivalence proof of a surviving mutant
+include tools/mutant.mk
+
+# Leakage ECO of both levels on their closed, routed databases
+include eco/eco.mk
+
+# Hand-off views of both levels, from the leakage ECO's databases
+views: eco-views
 .PHONY: views
 
 # Sign-off of every level
-# Builds both levels to GDS and their views, runs the sign-off command on the tile and then on the top, which
-# reads the tile's run, and then the project's own scripts and simulations. Every part runs even when an
-# earlier one failed, so that one pass shows every miss, and the target fails if any part did.
+# Builds both levels to GDS, runs the leakage ECO on each and builds its views, runs the sign-off command on the
+# tile's ECO configuration and then on the top's, which reads the tile's run, and then the project's own scripts
+# on the ECO builds (flat timing after both ECOs among them), the scripts on spoiled inputs and the simulations on
+# the ECO netlists. Every part runs even when an earlier one failed, so that one pass shows every miss, and the
+# target fails if any part did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, to be committed after a change that moves them.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 signoff:
 	@failed=""; \
-	$(MAKE) tile top || failed="$$failed layout"; \
-	signoff run signoff/ttp_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_tile"; \
-	signoff run signoff/ttp_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_top"; \
-	$(MAKE) signoff-scripts || failed="$$failed scripts"; \
-	$(MAKE) signoff-scripts-faults || failed="$$failed script-faults"; \
-	$(MAKE) sim-checks || failed="$$failed simulations"; \
+	$(MAKE) tile top eco eco-views || failed="$$failed layout"; \
+	signoff run signoff/ttp_tile_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_tile_leak"; \
+	signoff run signoff/ttp_top_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_top_leak"; \
+	$(MAKE) eco-checks || failed="$$failed scripts"; \
+	$(MAKE) signoff-scripts-faults eco-faults || failed="$$failed script-faults"; \
+	$(MAKE) sim-checks SIM_TILE_NETLIST=$(ECO_BUILD)/ttp_tile/views/ttp_tile.v \
+		SIM_TOP_NETLIST=$(ECO_BUILD)/ttp_top/views/ttp_top.v || failed="$$failed simulations"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
 .PHONY: signoff
