@@ -13,16 +13,17 @@ ttp_tile,synth_cells,15375
 ttp_tile,timed_endpoints,13208
 ttp_tile,wire_length_um,110709
 ttp_top,bench_cycles_per_bin,16
-ttp_top,cell_area_um2,6567.27
+ttp_top,cell_area_um2,6548.93
 ttp_top,core_area_um2,26140.6
 ttp_top,die_area_um2,72919.2
-ttp_top,excepted_endpoints,8
-ttp_top,exceptions,12
-ttp_top,hold_slack_ns,0.009852
+ttp_top,excepted_endpoints,136
+ttp_top,exceptions,14
+ttp_top,hold_slack_ns,0.003499
 ttp_top,max_delays_ns,2.445
+ttp_top,multicycles,3
 ttp_top,period_ns,0.889
-ttp_top,power_mw,108.707
-ttp_top,setup_slack_ns,0.038047
+ttp_top,power_mw,108.755
+ttp_top,setup_slack_ns,0.040372
 ttp_top,synth_cells,27336
 ttp_top,timed_endpoints,31151
-ttp_top,wire_length_um,478200
+ttp_top,wire_length_um,484845

@@ -71,11 +71,10 @@ Open items:
   3.16 mW, and the limits add 3 mW or 2 mW as the specification's estimate. The figures err on the
   safe side (runs/power-1.rst).
 - Two mutants of the top survive that change only `s_axi_rdata` while `s_axi_rvalid` is 0,
-  which the interface leaves open. Mutant 91 is believed equivalent, without a proof yet.
+  which the interface leaves open. Mutant 91 survives too and is proved equivalent at the top's
+  pins by two equivalence jobs (`make mutant-91`, runs/mutant-91.rst).
 - The receiver may hold `rd_ready` low for about 51 cycles in one stretch at the accept age limit,
   below the plan's "about 64", because an overrun is flagged when the slot's tag changes.
-- The lock check could not compare the limits in the clean run, which ran outside the project's
-  usual folder; `signoff lock` passes in the working copy.
 
 ## Using the repository
 
