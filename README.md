@@ -21,8 +21,13 @@ history memories and the two weight memories. `runs/ttp_top_placed.png` is the f
 Both levels are signed off at commit 10ff053: one `make signoff` run from a clean checkout rebuilt
 both levels to GDS and views, gave `SIGNOFF PASS` for `ttp_tile` and for `ttp_top`, and every
 script and simulation of the project passed (runs/signoff-3.rst). `signoff/pending` is empty. The
-leakage ECO, its sign-off, the hand-off views built from it, the integration notes and release
-1.0 are not done yet.
+leakage ECO is a scripted stage on both levels' closed databases (`make eco`), and `make signoff`
+now builds the ECO databases and judges their sign-off configurations
+(`signoff/ttp_tile_leak.toml`, `signoff/ttp_top_leak.toml`). In working runs the ECO cut the tile's
+TT leakage from 4.51 to 4.24 uW and the top's from 1.864 to 1.833 mW (SLVT 5.6 % to 1.9 %), and the
+tile's ECO configuration passed every check but the record. No clean run of the ECO flow has been
+made yet, so the ECO, the hand-off views built from it, the integration notes (`doc/integration.rst`,
+a draft) and release 1.0 are not signed off.
 
 **RTL freeze.** The RTL is frozen at commit f6b4a21, the last commit that changed `rtl/`. A later
 RTL change needs a reason from a report, a review finding or a failing test.
@@ -81,9 +86,11 @@ Open items:
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks: model, vectors, function checks of both levels with coverage and mutants, RTL reset and latency simulations, both levels through placement, equivalence, floorplan, Vt and early checks |
-| `make signoff` | both levels to GDS and views, `signoff run` on the tile and then the top, the scripts and simulations below |
+| `make signoff` | both levels to GDS, the leakage ECO of each and its views, `signoff run` on the tile's and then the top's ECO configuration, and the scripts and simulations below on the ECO builds |
 | `make tile`, `make top` | a level through synthesis, floorplan, scan, placement, clock tree, routing, GDS and views |
-| `make views` | the hand-off views of both levels |
+| `make eco`, `make eco-views`, `make eco-checks` | the leakage ECO of both levels on their routed databases, its views with the Vt and leakage report, and the scripts below on the ECO build |
+| `make views` | the hand-off views of both levels, from the ECO databases |
+| `make mutant-91` | the equivalence proof of the top's surviving mutant 91 (`make mutant-91-fault` for its failing controls) |
 | `make signoff-scripts` | flat timing, the clock report, layout figures, Vt mix and TT leakage, the scan input check |
 | `make sim-checks` | scan flush of both levels, four-state reset and latency simulations |
 | `make signoff-scripts-faults`, `make sim-faults` | each own check on a spoiled input, which must fail |
@@ -98,8 +105,11 @@ committed after a change that moves them.
 
 | Level | Folder | Contents |
 |---|---|---|
-| tile | `build/flow/ttp_tile/views/` | `ttp_tile.gds`, `.lef`, `.v`, `.spef`, `ttp_tile_func.sdc`, `_shift.sdc`, `ttp_tile_ss.lib`, `_tt.lib`, `_ff.lib`, `scan_chains.txt` |
-| top | `build/flow/ttp_top/views/` | the same for `ttp_top` |
+| tile | `build/eco_flow/ttp_tile/views/` | `ttp_tile.gds`, `.lef`, `.v`, `.spef`, `ttp_tile_func.sdc`, `_shift.sdc`, `ttp_tile_ss.lib`, `_tt.lib`, `_ff.lib`, `scan_chains.txt`, `ttp_tile_vt_leakage.txt` |
+| top | `build/eco_flow/ttp_top/views/` | the same for `ttp_top` |
+
+The closed levels, before the ECO, keep views of the same form under `build/flow/LEVEL/views/`
+(without the Vt and leakage report), which the top's build and the ECO read.
 
 Each Liberty model is written in a session with its corner alone, from the functional SDC without
 `set_driving_cell`, and the view SDCs of both modes leave it out too. The SRAM models are typical only, so figures that rest on them are estimates.
