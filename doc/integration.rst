@@ -1,0 +1,593 @@
+===========================
+Gila-TTP integration notes
+===========================
+
+``ttp_top`` is a hard block of 381.888 × 190.944 µm on the ASAP7 PDK. It holds eight copies of the
+hardened sector tile ``ttp_tile`` (85.104 × 57.780 µm each), fourteen SRAM macros and the top
+logic, 27,192 synthesized cells (Gila-TTP specification, Levels). The tiles sit in two rows, 2 µm
+inside the south and north edges. Tiles 0 to 3 form the south row (R0) and tiles 7 to 4 the north
+row (MX), so all of them face a 71.384 µm band across the middle of the die, which holds the top
+logic and the memories. The block closes at 1.125 GHz at the slow corner and goes into the chip as
+one macro, with the views listed under Hand-off views.
+
+These notes give what you need to place the block, drive its clocks, resets and test ports, feed
+its supplies and time its ports. The function at the ports, the register map and the readout
+protocol are given in the Gila-TTP interface, and the design behind them in the Gila-TTP
+specification.
+
+A figure marked with a build report comes from the build of the closure run of both levels at
+commit 10ff053, before the leakage ECO. A figure marked with a record comes from the run of that
+record in ``runs/``. The leakage ECO keeps the pins, the clock tree, the port registers and the
+port buffers, so the pins, clocks and port budgets below hold for the ECO views too.
+
+
+Outline and pins
+================
+
+The LEF blocks all layers from M1 to M9 over the whole die, so your wiring cannot cross the block.
+Signal pins are on M4 and M6 at the east and west edges and on M7 at the south and north edges.
+The side pins all lie within the band (y from 60.8 to 130.2 µm). The hit pins of an octant lie in
+line with that octant's tile, and their wires run over the tile on M7 to the band.
+
+The table is derived from ``build/flow/ttp_top/views/ttp_top.lef`` of the closure build. Spans
+are pin centres in µm from the lower left corner of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 10 42
+
+   * - Pins
+     - Side
+     - Layer
+     - Count
+     - Span (µm)
+   * - ``hit_o0_code``
+     - south
+     - M7
+     - 48
+     - x 15.760 to 58.064 (tile 0)
+   * - ``hit_o1_code``
+     - south
+     - M7
+     - 48
+     - x 112.848 to 155.216 (tile 1)
+   * - ``hit_o2_code``
+     - south
+     - M7
+     - 48
+     - x 209.936 to 252.304 (tile 2)
+   * - ``hit_o3_code``
+     - south
+     - M7
+     - 48
+     - x 307.088 to 349.392 (tile 3)
+   * - ``hit_valid``, ``hit_layer``, ``hit_bin``
+     - south
+     - M7
+     - 21
+     - x 184.272 to 196.176 (channel between tiles 1 and 2)
+   * - ``hit_o4_code``
+     - north
+     - M7
+     - 48
+     - x 307.088 to 349.392 (tile 4)
+   * - ``hit_o5_code``
+     - north
+     - M7
+     - 48
+     - x 209.936 to 252.304 (tile 5)
+   * - ``hit_o6_code``
+     - north
+     - M7
+     - 48
+     - x 112.848 to 155.216 (tile 6)
+   * - ``hit_o7_code``
+     - north
+     - M7
+     - 48
+     - x 15.760 to 58.064 (tile 7)
+   * - ``hodo_*``
+     - east
+     - M4, M6
+     - 44, 37
+     - y 61.164 to 128.208
+   * - ``accept_*``
+     - east
+     - M4, M6
+     - 8, 9
+     - y 67.920 to 118.188
+   * - ``dec_*``
+     - east
+     - M4, M6
+     - 17, 17
+     - y 67.884 to 74.028
+   * - ``rd_*``
+     - west
+     - M4, M6
+     - 67, 64
+     - y 63.312 to 76.176
+   * - ``s_axi_*``
+     - west
+     - M4, M6
+     - 54, 60
+     - y 62.316 to 121.836
+   * - ``core_clk``, ``axi_clk``
+     - west
+     - M4
+     - 1, 1
+     - y 95.004 and 95.964
+   * - ``core_rst_n``, ``axi_rst_n``
+     - west
+     - M4
+     - 1, 1
+     - y 115.692 and 117.036
+   * - ``scan_en``, ``test_mode``
+     - west
+     - M6
+     - 1, 1
+     - y 121.872 and 114.384
+   * - ``scan_in``, ``scan_out``
+     - west
+     - M4, M6
+     - 65, 63
+     - y 60.816 to 130.128
+   * - ``VDD``, ``VSS``
+     - die
+     - M9
+     - 19 straps each
+     - see Supplies
+
+That makes 916 signal pins and the two supplies. Groups on the same side are interleaved within
+their spans, so take the place of each pin from the LEF.
+
+
+Port budgets
+============
+
+Each input of the block goes to a register and each output comes from one, so the path of a port
+inside the block starts or ends at a register. The budgets count from the mean
+arrival of the port's clock at the block's registers. The block's constraints take the register
+nearest that mean at each corner as the reference pin of the input and output delays, so a budget
+holds for your registers when they clock at that mean. The block's port registers lie within
+12.7 ps of it at SS (see Clocks).
+
+An input's maximum delay is the time after the mean arrival by which the data must be at the pin,
+and its minimum of 0 means that the data must not change before that arrival. An output's maximum
+delay is the time that you need from the pin to your register. Its minimum of 0 means that the
+output changes no earlier than the mean arrival, and your path from the pin must meet your
+register's hold from there. The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives each input and
+that each output drives 5 fF, in both modes.
+
+.. list-table:: Budgets in ``func`` (ps, counted from the mean arrival of the clock named)
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - Ports
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``hit_*``
+     - ``core_clk``
+     - 0, 400
+     -
+   * - ``hodo_*``, ``accept_*``
+     - ``core_clk``
+     - 0, 490
+     -
+   * - ``dec_*``
+     - ``core_clk``
+     -
+     - 0, 445
+   * - ``rd_ready`` (in), ``rd_valid``, ``rd_data``, ``rd_last`` (out)
+     - ``core_clk``
+     - 0, 355
+     - 0, 355
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 0, 890
+     - 0, 890
+   * - ``scan_en``, ``test_mode``, ``scan_in`` (in), ``scan_out`` (out)
+     - ``core_clk``
+     - 0, 445
+     - 0, 445
+
+In ``shift`` all ports have 0 and 2,000 ps each way against the 5.0 ns clock. In ``func``, a path
+from ``scan_in`` gets a second cycle for setup and keeps its hold check, because ``scan_en`` then
+holds the scan flops on their functional input and no scan input carries data.
+
+``core_rst_n`` and ``axi_rst_n`` are asynchronous and have no budget against a clock. Their wire
+from the pin to the first synchronizer flop is bounded to 445 ps in ``func`` and 2,000 ps in
+``shift``, with no hold check.
+
+The timing views are written from constraints without the driving cell, so the sessions that write
+them see an ideal edge at the inputs. With that edge, a few hit inputs show negative hold slack at
+the feeder registers, at worst -14.6 ps at TT on ``hit_o1_code[9]`` (build report
+``build/flow/ttp_top/views/logs/views_tt.log``). Sign-off puts the ``BUFx4_ASAP7_75t_R`` driver on
+these inputs and passed hold with it (record: top sign-off with the final power grid). Time the
+hit inputs on the views with your real driver.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 16 42
+
+   * - Pin
+     - Period in ``func``
+     - Period in ``shift``
+     - Pin capacitance (SS model)
+     - Drives
+   * - ``core_clk``
+     - 889 ps
+     - 5.0 ns
+     - 2.6 fF
+     - the trigger path, history, readout, configuration registers and the eight tiles
+   * - ``axi_clk``
+     - 1,778 ps
+     - 5.0 ns
+     - 9.3 fF
+     - the AXI4-Lite protocol logic with its request and response registers
+
+``axi_clk`` must come from the same source as ``core_clk``, with its rising edges on every other
+rising edge of ``core_clk``. The block times the paths between the two clocks as single-cycle
+synchronous paths with the edges aligned at the pins, and has no synchronizer on data. Setup is
+closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and 27 ps of setup and 8 ps of
+hold uncertainty on both clocks.
+
+``core_clk`` runs from its pin in a balanced trunk to the die centre and then in an H-tree to one
+tap in each of the four band columns. Each tile's clock pin receives the clock earlier than the
+top's registers by the tile's insertion delay, so the tiles' registers clock with the top's.
+``axi_clk`` feeds only the west end of the band, behind a root delay that puts its registers within
+the block skew of the ``core_clk`` registers.
+
+Insertion delay and skew
+------------------------
+
+Your link receivers, which drive the hits, and the global-trigger interface, which drives the
+hodoscope word and the accept and receives the decision, balance to the figures below. The mean
+arrival is what the budgets count from, so an offset of your registers from it comes out of one
+side of that interface's budgets.
+
+.. list-table:: Clock arrivals from the pin (ps, midway between early and late)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, mean at the top's registers
+     - 439.6
+     - 348.6
+     - 268.4
+   * - ``core_clk``, top registers, min to max
+     - 423.6 to 455.8
+     - not measured
+     - 257.8 to 280.4
+   * - ``core_clk``, port registers from the mean
+     - -12.3 to +12.7
+     - within ±11.7
+     - -9.3 to +9.4
+   * - ``axi_clk``, mean at its registers
+     - 413.7
+     - 317.4
+     - 235.4
+   * - ``axi_clk``, port registers from the mean
+     - -4.5 to +1.8
+     - within ±2.7
+     - -4.3 to +1.3
+   * - Memory clock pins, min to max
+     - 450.8 to 461.1
+     - not measured
+     - 275.5 to 282.8
+   * - Tile registers (tile pin plus the tile's insertion delay)
+     - 429.9 to 436.4
+     - not measured
+     - 267.7 to 272.0
+   * - Insertion delay (latest arrival at a register or memory)
+     - 494.3
+     - 381.6
+     - 302.1
+   * - Skew over the registers and memories of both clocks
+     - 53.6
+     - 44.6
+     - 51.7
+
+The SS and FF columns come from the build report ``build/flow/ttp_top/final/clock.rpt``, which has
+no TT figures. The TT column comes from an earlier layout, the one of the record "Top sign-off with
+the final power grid". There the mean arrivals and port-register offsets are from sign-off's clock
+check, which read 463.1 ps for the ``core_clk`` mean at SS on that layout, and the insertion delay
+and skew are from the clock script. The specification's limits are 595 ps of insertion delay from
+the pin to any register or memory, 100 ps of skew block-wide and 80 ps within a tile. Within a tile
+the skew is 12.9 ps at SS (record: first sign-off of both levels).
+
+
+Resets
+======
+
+``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each is synchronized
+in its domain by three flops in series, so assertion and release both take effect three edges
+after the pin, and the logic behind it is reset synchronously. The minimum lengths are counted in
+clock cycles, so both clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 36 32
+
+   * - Reset
+     - Minimum low
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles (16 ``axi_clk`` cycles)
+     - the trigger path in the top and the tiles, the framing, the history's slot tags, written
+       flags and masks, the readout, the hodoscope buffer, the classifier queue, ``CTRL``,
+       ``SHIFT_IN``, ``SHIFT_HID``, ``SHIFT_OUT``, ``THRESHOLD``, the counters, the weight staging
+       register and the core half of the AXI crossing
+     - the tables in the tiles, the weights and the history memories' contents, and the AXI
+       protocol logic
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles (16 ``core_clk`` cycles)
+     - the AXI protocol logic, its request and response registers and the AXI half of the
+       crossing. The core drops any request or response in flight. A weight access already
+       passed to the classifier is completed and its result discarded.
+     - the core domain, so the trigger keeps running with its configuration
+
+While the synchronized core reset is asserted, the AXI slave holds ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` low. An access that it took before the core reset began and
+had not yet answered is answered once with SLVERR and is not replayed. After a core reset
+``CTRL.run`` is 0, so no decision comes out until you set it again. The two resets may be asserted
+together, each for at least its minimum, and may end in either order. The minimum lengths are
+derived in the Gila-TTP specification, Resets.
+
+
+Scan and test
+=============
+
+Scan is full mux-D scan. Scan flops replace the registers after the floorplan, and the chains are
+stitched by location. A chain stays within one clock domain, so there are no lockup latches, and
+each chain ends so that ``scan_out`` repeats ``scan_in``. The six chains of each tile are joined
+into top chains, so the block shows 64 chains on ``scan_in[63:0]`` and ``scan_out[63:0]``, 32,870
+flops in all. The table is read from ``build/flow/ttp_top/views/scan_chains.txt`` of the current
+top build, which also lists the flops of each chain in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 50 18
+
+   * - Chains
+     - Clock
+     - Contents
+     - Flops each
+   * - 0 to 47
+     - ``core_clk``
+     - chain *c* of tile *t* as chain 6t+c (543 or 544 flops), then 16 top flops on the way back
+       to the west edge
+     - 559 or 560
+   * - 48 to 62
+     - ``core_clk``
+     - top flops
+     - 394 or 395
+   * - 63
+     - ``axi_clk``
+     - top flops
+     - 98
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Port
+     - Value in ``func``
+     - Use
+   * - ``scan_en``
+     - 0
+     - At 1 the chains shift. It is also the test enable of the clock gates, so they are open
+       while it is 1. A buffer tree takes it to the top's 6,782 scan flops and its clock gates,
+       and each tile has a tree of its own behind its ``scan_en`` pin.
+   * - ``test_mode``
+     - 0
+     - At 1 both reset synchronizers are held inactive, so a scan capture does not depend on the
+       reset pins.
+
+In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 200 MHz. Sign-off
+times two modes, ``func`` and ``shift``. Capture cycles, with ``scan_en`` at 0 and ``test_mode``
+at 1, are not timed as a mode of their own.
+
+
+Supplies
+========
+
+The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are the M9 straps of the
+top's mesh, 1.6 µm wide on a 20 µm pitch, which run the full height of the die and end on the
+south and north edges. Each net has 19 straps, whose left edges run from x = 4.28 µm to 364.28 µm
+for ``VSS`` and from x = 7.48 µm to 367.48 µm for ``VDD``. Below them the mesh continues on M8, and
+M7 straps join it to the band's M6 straps and to the tiles. The tiles bring their supplies out on
+M6 straps 0.288 µm wide, which the top reaches through M7 and M8. You connect only to the M9
+straps.
+
+Static IR drop
+--------------
+
+The specification allows 3% of static drop on each rail and shares it between the levels, because
+their drops add. Each level is measured with its supply pins held at the supply along their whole
+length, so the drop in your grid and along the M9 straps is not part of these figures. Both runs
+used the bench's workload at TT, 0.7 V and 1.125 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 22 28
+
+   * - Level
+     - Share
+     - Measured, ``VDD``
+     - Measured, ``VSS``
+     - Run
+   * - Tile
+     - 1.0%
+     - 0.20% (1.4 mV)
+     - 0.21% (1.5 mV)
+     - the tile's sign-off run (record: first sign-off of both levels)
+   * - Top
+     - 2.0%
+     - 1.62% (11.4 mV)
+     - 1.80% (12.6 mV)
+     - record: top sign-off with the final power grid
+   * - Total
+     - 3.0%
+     - 1.82%
+     - 2.01%
+     - sum of the two
+
+The tile's worst point is at its clock root and the top's at the two weight memories at the east
+end, so the sum is an upper bound. The top's run counts the memories at the kit's Liberty figure
+and the specification's estimate together (see Power), so its drop is an estimate on the safe
+side.
+
+Power
+-----
+
+The figures come from the bench's workload run at TT, 0.7 V and 1.125 GHz (record: power of the
+top by part). The memories' simulation models carry no power, and the kit's Liberty gives both
+sizes the same clock-pin energy and leakage. Their figures are therefore estimates, the Liberty
+figure plus the specification's 3 mW for each 256x64 memory and 2 mW for each 128x64 memory. The
+tile's timing views carry no power either, so each tile counts with the figure of the tile's
+sign-off run on the same workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 32
+
+   * - Part
+     - Count
+     - Power (mW)
+     - Basis
+   * - Tiles
+     - 8
+     - 16.61
+     - 2.08 mW each, the tile's sign-off run
+   * - Top clock network
+     - 700 cells
+     - 3.36
+     - Liberty and the workload's activity
+   * - Top registers
+     - 6,782
+     - 3.75
+     - Liberty and the workload's activity
+   * - Other top logic
+     - 42,180 cells
+     - 0.81
+     - Liberty and the workload's activity
+   * - History memories, ``fakeram_256x64``
+     - 12
+     - 73.87
+     - estimate, 37.87 from Liberty and 36.00 added
+   * - Weight memories, ``fakeram7_128x64``
+     - 2
+     - 10.31
+     - estimate, 6.31 from Liberty and 4.00 added
+   * - Block
+     -
+     - 108.71
+     - 155 mA at 0.7 V
+
+Glitch power is left out, because the activity comes from a run without cell delays. Leakage at TT
+before the leakage ECO is 53.1 µW in the top's cells and 1,858 µW with the memories (record: top
+sign-off with the final power grid), and 3.46 µW in each tile (record: first sign-off of both
+levels). The leakage ECO lowers the cells' share, and its sign-off reports the figures after it.
+
+
+Hand-off views
+==============
+
+``make views`` builds both levels to their routed databases where needed and writes their views
+into ``build/flow/ttp_tile/views`` and ``build/flow/ttp_top/views``. Each Liberty model is written
+in a session with its corner alone, because a session with several corners gives all the models
+the slow corner's clock-to-output. The session reads the ``func`` constraints with their
+``set_driving_cell`` lines removed. The models carry the clock tree's insertion delay on the clock
+pins and carry no power.
+
+The hand-off views are the ones after the leakage ECO, written from the ECO's databases into the
+folders of the table. The ECO changes only cell masters in place, so the outline, pins, clock tree
+and wiring equal those of the closed levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Files (tile, then top)
+   * - Layout (GDS)
+     - ``build/eco_flow/ttp_tile/views/ttp_tile.gds``,
+       ``build/eco_flow/ttp_top/views/ttp_top.gds``
+   * - Abstract (LEF)
+     - ``build/eco_flow/ttp_tile/views/ttp_tile.lef``,
+       ``build/eco_flow/ttp_top/views/ttp_top.lef``
+   * - Netlist (Verilog), routed, with scan
+     - ``build/eco_flow/ttp_tile/views/ttp_tile.v``,
+       ``build/eco_flow/ttp_top/views/ttp_top.v``
+   * - Parasitics (SPEF)
+     - ``build/eco_flow/ttp_tile/views/ttp_tile.spef``,
+       ``build/eco_flow/ttp_top/views/ttp_top.spef``
+   * - Constraints (SDC), ``func``
+     - ``build/eco_flow/ttp_tile/views/ttp_tile.sdc``,
+       ``build/eco_flow/ttp_top/views/ttp_top.sdc``
+   * - Constraints (SDC), ``shift``
+     - ``build/eco_flow/ttp_tile/views/ttp_tile_shift.sdc``,
+       ``build/eco_flow/ttp_top/views/ttp_top_shift.sdc``
+   * - Timing models (Liberty), SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+     - ``build/eco_flow/ttp_tile/views/ttp_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``,
+       ``build/eco_flow/ttp_top/views/ttp_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - Scan chain list
+     - ``build/eco_flow/ttp_tile/views/scan_chains.txt``,
+       ``build/eco_flow/ttp_top/views/scan_chains.txt``
+   * - Vt mix and TT leakage
+     - ``build/eco_flow/ttp_tile/checks/mix.txt`` and ``verdicts.txt``,
+       ``build/eco_flow/ttp_top/checks/mix.txt`` and ``verdicts.txt``
+
+The top's GDS holds the top's cells and the tile's layout, but the two memory masters
+(``fakeram_256x64`` and ``fakeram7_128x64``) are left as empty cells at their 14 places, because
+the kit's memories have no layout (build report ``build/flow/ttp_top/final/gds_merge.log``). You
+must supply their layout under those cell names. Their timing views are typical only, so a timing
+figure through them is an estimate, and the block's constraints derate them by 10% rather than 5%.
+
+
+Open items
+==========
+
+The design is not signed off. The following items are open at hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - What it means for you
+   * - The top's last recorded sign-off left equivalence and the RTL comparison open on the 48 tile
+       scan inputs that scan stitching rewires (record: top sign-off with the final power grid).
+       The scan flush simulation of the routed top with its tiles stands in for them.
+     - The routed top is checked by simulation, and is not proved equal to its RTL until a
+       sign-off run closes these checks. The tile's equivalence passes.
+   * - The leakage ECO has not yet been signed off on both levels, so no run records the views,
+       leakage and timing after it.
+     - Take the views only from the ECO's databases once both levels sign off.
+   * - The trunk misses the specification's targets of 200 ps to the column taps (237 to 243 ps)
+       and 450 ps of insertion delay (494 ps at SS), and keeps the 595 ps limit (build report
+       ``build/flow/ttp_top/final/clock.rpt``).
+     - Balance to the insertion delay in the table under Clocks, not to the 450 ps target.
+   * - Hold at FF at the top is thin, +9.9 ps in sign-off and +9.1 ps in flat timing (record: top
+       sign-off with the final power grid).
+     - The worst hold paths run between registers inside the top and do not depend on your
+       timing, but chip-level timing on other parasitics can show them.
+   * - After an accept at the age limit, the readout receiver may hold ``rd_ready`` low for at
+       most 26 cycles in all during one packet, or for up to 51 cycles in one stretch, less than
+       the 64 cycles first planned.
+     - Your readout receiver must keep within this budget, which the Gila-TTP interface, Receiver
+       budget, derives.
+   * - The memories' power and timing rest on the kit's typical views and the specification's
+       estimates.
+     - Treat the power, the IR drop and the timing of memory paths as estimates.
+   * - The memories have no layout in the top's GDS.
+     - Merge their layout before chip-level DRC and LVS.
