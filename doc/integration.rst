@@ -557,7 +557,8 @@ figure through them is an estimate, and the block's constraints derate them by 1
 Open items
 ==========
 
-The design is not signed off. The following items are open at hand-off.
+Both levels are signed off before the leakage ECO (record: closure sign-off of both levels). The
+following items are open at hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -565,11 +566,6 @@ The design is not signed off. The following items are open at hand-off.
 
    * - Item
      - What it means for you
-   * - The top's last recorded sign-off left equivalence and the RTL comparison open on the 48 tile
-       scan inputs that scan stitching rewires (record: top sign-off with the final power grid).
-       The scan flush simulation of the routed top with its tiles stands in for them.
-     - The routed top is checked by simulation, and is not proved equal to its RTL until a
-       sign-off run closes these checks. The tile's equivalence passes.
    * - The leakage ECO has not yet been signed off on both levels, so no run records the views,
        leakage and timing after it.
      - Take the views only from the ECO's databases once both levels sign off.
@@ -577,10 +573,10 @@ The design is not signed off. The following items are open at hand-off.
        and 450 ps of insertion delay (494 ps at SS), and keeps the 595 ps limit (build report
        ``build/flow/ttp_top/final/clock.rpt``).
      - Balance to the insertion delay in the table under Clocks, not to the 450 ps target.
-   * - Hold at FF at the top is thin, +9.9 ps in sign-off and +9.1 ps in flat timing (record: top
-       sign-off with the final power grid).
-     - The worst hold paths run between registers inside the top and do not depend on your
-       timing, but chip-level timing on other parasitics can show them.
+   * - Hold at FF at the top is thin, +3.5 ps in sign-off and +3.3 ps in flat timing, on the hit
+       input ports (record: top hold margin at the fast corner).
+     - Your drivers must keep the minimum input delay of 0 ps from the mean register arrival with
+       at least the strength of a BUFx4, as the budgets below state.
    * - After an accept at the age limit, the readout receiver may hold ``rd_ready`` low for at
        most 26 cycles in all during one packet, or for up to 51 cycles in one stretch, less than
        the 64 cycles first planned.
