@@ -576,7 +576,7 @@ following items are open at hand-off.
    * - Hold at FF at the top is thin, +3.5 ps in sign-off and +3.3 ps in flat timing, on the hit
        input ports (record: top hold margin at the fast corner).
      - Your drivers must keep the minimum input delay of 0 ps from the mean register arrival with
-       at least the strength of a BUFx4, as the budgets below state.
+       at least the strength of a BUFx4, as the port budgets state.
    * - After an accept at the age limit, the readout receiver may hold ``rd_ready`` low for at
        most 26 cycles in all during one packet, or for up to 51 cycles in one stretch, less than
        the 64 cycles first planned.

@@ -970,7 +970,8 @@ The counted figures come from the bench's workload run at TT, 0.7 V and 1.125 GH
 of the top by part). The memories' 84.2 mW holds both the Liberty figure and the estimate, so it is
 an estimate and on the safe side. On that load the first grid, with stacks from M6 straight to M9,
 dropped 2.03% (VDD) and 2.39% (VSS) at a weight memory, and the grid described above drops 1.62%
-and 1.80% (record: top power grid and trunk repeaters). The mesh sized for 90 mW therefore holds
+and 1.80% (record: top power grid and trunk repeaters), and 1.80% on the worst rail with every
+tile's current counted (record: closure sign-off of both levels). The mesh sized for 90 mW holds
 the counted 108.7 mW, of which 40 mW counts the memories a second time.
 
 
