@@ -101,6 +101,10 @@ Open items:
 `make signoff SIGNOFF_FLAGS=--record` also writes the runs' figures to `runs/signoff.csv`, which is
 committed after a change that moves them.
 
+`make test` runs the function checks and the layout steps side by side. On a clean checkout of
+commit 806d9fd it passed all 15 steps in 848 s (14.1 minutes), against the aim of 20 minutes;
+the top's function run took 706 s of it.
+
 ### Hand-off views
 
 | Level | Folder | Contents |
