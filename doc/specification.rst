@@ -997,15 +997,31 @@ The ECO finds what it must keep by query on the routed database, before any swap
 - every port register, that is each register with a path from an input port or to an output
   port, and the buffer at each port
 - the ``scan_en`` buffer tree, whose delay sets the shift-mode hold margins
+- the logic between a port and its port register, so that no arc of the level's timing model
+  moves
+- at the top, every cell on a path to or from a tile pin, because the tile's timing model reads
+  these paths 23 to 27 ps more kindly than flat timing does
 
-These cells are taken out of the swap list. The ECO's sign-off configuration then freezes the clock
-tree (its cells, places and sinks), and a short script compares the masters of the port registers
-and port buffers with the routed database that the ECO started from. In the first full pass the
-tile has 146 port registers and 170 clock buffers, and the top has 738 ``core_clk`` and 92
-``axi_clk`` port registers. Both levels already meet the mix after routing (the tile 97.1% RVT
-and 0.2% SLVT, the top 82.1% RVT and 6.8% SLVT), so the ECO's work is the leakage that the LVT and
-SLVT cells with slack still cost. The ECO starts from 3.46 µW of leakage at TT in each tile and
-53.1 µW in the top's cells, 77% of it in the top's SLVT cells.
+These cells are taken out of the swap list. A swap to a higher Vt (SLVT to LVT to RVT) keeps the
+cell's footprint and place, so the routed wires stand. A swap is kept only where every path
+through the cell, its drivers and the cells it drives keeps 10 ps of setup slack at SS in both
+modes (20 ps at the top) and 11 ps of hold slack at FF, or loses no hold where it had less. The
+margins come from the ECO session's error against sign-off's own timing. In the tile, the session
+read up to 3.8 ps more setup and 4.6 ps more hold slack at single endpoints than sign-off, and
+flat timing reads paths inside a tile up to 6 ps worse than the tile alone, which gives 10 ps and
+11 ps. At the top, sign-off's extraction reads up to 12.3 ps less setup slack than the flow's at
+an endpoint, and a 10 ps margin left 0.4 ps at sign-off, so the top keeps 20 ps. Downsizing is
+not used, because another drive strength has another width in this library and would move cells.
+
+The ECO's sign-off configuration freezes the logic, the clock tree (its cells, places and sinks),
+the pins, the outline and the placement against the routed database that the ECO started from,
+and the ECO itself stops if a kept cell's master changed or any cell moved. In the closure build
+the tile keeps 825 cells (126 in the clock network, 144 in the ``scan_en`` tree, 146 port
+registers, 153 port buffers and 256 cells of port logic) and the top 8,870. Both levels already
+meet the mix after routing (the tile 97.1% RVT and 0.2% SLVT, the top 82.1% RVT and 5.6% SLVT),
+so the ECO's work is the leakage that the LVT and SLVT cells with slack still cost. It starts
+from 3.46 µW of leakage at TT in each tile and 44.7 µW in the top's cells (record: closure
+sign-off of both levels).
 
 
 Scan
