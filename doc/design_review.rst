@@ -107,8 +107,10 @@ Plan review
        ``scan_en`` tree, found by query before any swap, and flat timing runs again after both
        ECOs.
      - The specification (Vt plan and leakage recovery) states how the cells are found and kept.
-       The ECO itself has not run yet; its frozen clock-tree check, its script on the port
-       registers' masters and flat timing after both ECOs come with it.
+       The ECO stops on a kept cell whose master changed or a cell that moved (``make
+       eco-faults``), and its sign-off configurations freeze the clock tree. In working runs the
+       tile's insertion delay did not move and flat timing after both ECOs passed; the finding
+       closes with the ECO's clean sign-off run, which has not been made yet.
 
 Column density
 --------------
