@@ -61,5 +61,11 @@ an estimate that the ECO cannot change. The ECO stops on a planted kept cell who
 and on a planted moved cell, and the Vt report fails both levels on a DEF with every RVT cell made
 SLVT (``make eco-faults``).
 
-Not run: a clean ``make signoff`` of the ECO flow, the top's ECO configuration as a whole with the
-tile ECO's passing run, and ``signoff run --release``.
+A whole run of ``signoff/ttp_top_leak.toml`` on the same build took 44 minutes and gave
+``SIGNOFF FAIL ttp_top_leak: 29 passed; failed: levels, record``. Every check of the layout passed,
+DRC and LVS included, with setup +11.5 ps at func SS and hold +3.5 ps at FF. ``levels`` fails
+because the tile ECO's run failed on ``record``, and ``record`` because ``runs/signoff.csv`` has no
+row for the ECO configurations yet. Both are written by a run with ``--record``, as ``make signoff
+SIGNOFF_FLAGS=--record`` does.
+
+Not run: a clean ``make signoff`` of the ECO flow, and ``signoff run --release``.
