@@ -24,8 +24,9 @@ script and simulation of the project passed (runs/signoff-3.rst). `signoff/pendi
 leakage ECO is a scripted stage on both levels' closed databases (`make eco`), and `make signoff`
 now builds the ECO databases and judges their sign-off configurations
 (`signoff/ttp_tile_leak.toml`, `signoff/ttp_top_leak.toml`). In working runs the ECO cut the tile's
-TT leakage from 4.51 to 4.24 uW and the top's from 1.864 to 1.833 mW (SLVT 5.6 % to 1.9 %), and the
-tile's ECO configuration passed every check but the record. No clean run of the ECO flow has been
+TT leakage from 4.51 to 4.24 uW and the top's from 1.864 to 1.833 mW (SLVT 5.6 % to 1.9 %), and whole
+working runs of both ECO configurations passed every check but the record of their figures, which
+the top's levels check waits for (runs/eco-1.rst). No clean run of the ECO flow has been
 made yet, so the ECO, the hand-off views built from it, the integration notes (`doc/integration.rst`,
 a draft) and release 1.0 are not signed off.
 
