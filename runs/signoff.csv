@@ -12,6 +12,19 @@ ttp_tile,setup_slack_ns,0.046402
 ttp_tile,synth_cells,15375
 ttp_tile,timed_endpoints,13208
 ttp_tile,wire_length_um,110709
+ttp_tile_leak,bench_cycles_per_bin,16
+ttp_tile_leak,cell_area_um2,2721.5
+ttp_tile_leak,core_area_um2,4718.79
+ttp_tile_leak,die_area_um2,4917.31
+ttp_tile_leak,excepted_endpoints,0
+ttp_tile_leak,exceptions,2
+ttp_tile_leak,hold_slack_ns,0.012916
+ttp_tile_leak,period_ns,0.889
+ttp_tile_leak,power_mw,2.0744
+ttp_tile_leak,setup_slack_ns,0.009991
+ttp_tile_leak,synth_cells,15375
+ttp_tile_leak,timed_endpoints,13208
+ttp_tile_leak,wire_length_um,110709
 ttp_top,bench_cycles_per_bin,16
 ttp_top,cell_area_um2,6548.93
 ttp_top,core_area_um2,26140.6
@@ -27,3 +40,18 @@ ttp_top,setup_slack_ns,0.040372
 ttp_top,synth_cells,27336
 ttp_top,timed_endpoints,31151
 ttp_top,wire_length_um,484845
+ttp_top_leak,bench_cycles_per_bin,16
+ttp_top_leak,cell_area_um2,6548.93
+ttp_top_leak,core_area_um2,26140.6
+ttp_top_leak,die_area_um2,72919.2
+ttp_top_leak,excepted_endpoints,136
+ttp_top_leak,exceptions,14
+ttp_top_leak,hold_slack_ns,0.003499
+ttp_top_leak,max_delays_ns,2.445
+ttp_top_leak,multicycles,3
+ttp_top_leak,period_ns,0.889
+ttp_top_leak,power_mw,108.716
+ttp_top_leak,setup_slack_ns,0.011522
+ttp_top_leak,synth_cells,27336
+ttp_top_leak,timed_endpoints,31151
+ttp_top_leak,wire_length_um,484845
