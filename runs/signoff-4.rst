@@ -33,11 +33,11 @@ With ``--release``:
     SIGNOFF PASS ttp_tile_leak: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS ttp_top_leak: 31 passed; not applicable: antenna, rebuilt, faults
 
-``signoff/pending`` is empty. In the recorded run the record check is not applicable because the
-run wrote the figures; in the release runs it compared them and passed (15 and 17 items), and the
-top's levels check passed on the tile's release report. They took 26 and 40 minutes. Both release runs repeated the recorded
-run's figures exactly. The kit has no antenna rules, and no
-configuration lists a planted fault of its own, since the project's own checks carry theirs
+``signoff/pending`` is empty. In the recorded run the record check is not applicable because the run
+wrote the figures; in the release runs it compared them and passed (15 and 17 items), and the top's
+levels check passed on the tile's release report. They took 26 and 40 minutes. Both release runs
+repeated the recorded run's figures exactly. The kit has no antenna rules, and no configuration
+lists a planted fault of its own, since the project's own checks carry theirs
 (``make signoff-scripts-faults``, ``make eco-faults``, ``make sim-faults``).
 
 The ECO
