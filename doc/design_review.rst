@@ -108,9 +108,12 @@ Plan review
        ECOs.
      - The specification (Vt plan and leakage recovery) states how the cells are found and kept.
        The ECO stops on a kept cell whose master changed or a cell that moved (``make
-       eco-faults``), and its sign-off configurations freeze the clock tree. In working runs the
-       tile's insertion delay did not move and flat timing after both ECOs passed; the finding
-       closes with the ECO's clean sign-off run, which has not been made yet.
+       eco-faults``), and its sign-off configurations freeze the clock tree. In the release run
+       both levels kept every listed master (825 cells in the tile, 8,870 in the top), sign-off's
+       frozen check found the clock tree, placement and wiring unchanged, the tile's insertion
+       delay stayed 183.9 ps at SS, block-wide skew 53.6 ps and port registers -12.3 to +12.7 ps,
+       and flat timing after both ECOs passed with setup +10.6 ps and hold +3.3 ps (record:
+       sign-off of both levels after the leakage ECO). Closed.
 
 Column density
 --------------
