@@ -30,11 +30,11 @@ Levels
    * - Sector tile, hardened
      - ``ttp_tile``
      - ``u_tile0`` to ``u_tile7``, one layout
-     - 15,377 (3,261 registers, 2,272.3 µm²) at six layer groups
+     - 15,375 (3,261 registers, 2,272.3 µm²) at six layer groups
    * - Top
      - ``ttp_top``
      - 1
-     - 27,192 of its own (6,782 registers)
+     - 27,336 of its own (6,782 registers)
 
 The eight tiles are identical. A tile has no number, parameter override or strap, and every
 difference between octants is decoded at the top. The size of the tile is set by
@@ -1021,7 +1021,10 @@ registers, 153 port buffers and 256 cells of port logic) and the top 8,870. Both
 meet the mix after routing (the tile 97.1% RVT and 0.2% SLVT, the top 82.1% RVT and 5.6% SLVT),
 so the ECO's work is the leakage that the LVT and SLVT cells with slack still cost. It starts
 from 3.46 µW of leakage at TT in each tile and 44.7 µW in the top's cells (record: closure
-sign-off of both levels).
+sign-off of both levels). In the release run it swapped 149 tile cells and 4,714 top cells, which
+took the tile to 3.25 µW (97.9% RVT, 0.1% SLVT) and the top's cells to 20.6 µW (91.1% RVT, 1.9%
+SLVT), with setup at SS +10.0 ps in the tile and +11.5 ps at the top and hold at FF unchanged at
+the top (record: sign-off of both levels after the leakage ECO).
 
 
 Scan
