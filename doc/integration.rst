@@ -4,7 +4,7 @@ Gila-TTP integration notes
 
 ``ttp_top`` is a hard block of 381.888 × 190.944 µm on the ASAP7 PDK. It holds eight copies of the
 hardened sector tile ``ttp_tile`` (85.104 × 57.780 µm each), fourteen SRAM macros and the top
-logic, 27,192 synthesized cells (Gila-TTP specification, Levels). The tiles sit in two rows, 2 µm
+logic, 27,336 synthesized cells of its own (Gila-TTP specification, Levels). The tiles sit in two rows, 2 µm
 inside the south and north edges. Tiles 0 to 3 form the south row (R0) and tiles 7 to 4 the north
 row (MX), so all of them face a 71.384 µm band across the middle of the die, which holds the top
 logic and the memories. The block closes at 1.125 GHz at the slow corner and goes into the chip as
@@ -15,10 +15,13 @@ its supplies and time its ports. The function at the ports, the register map and
 protocol are given in the Gila-TTP interface, and the design behind them in the Gila-TTP
 specification.
 
-A figure marked with a build report comes from the build of the closure run of both levels at
-commit 10ff053, before the leakage ECO. A figure marked with a record comes from the run of that
-record in ``runs/``. The leakage ECO keeps the pins, the clock tree, the port registers and the
-port buffers, so the pins, clocks and port budgets below hold for the ECO views too.
+These notes describe release 1.0: both levels after the leakage ECO, signed off in the run of the
+record "Sign-off of both levels after the leakage ECO" (commit 183caa5). A figure marked with a
+build report comes from the build of that run; a figure marked with another record comes from the
+run of that record in ``runs/``. The leakage ECO changes only cell masters in place and keeps the
+pins, the clock tree, the port registers and the port buffers, so the outline, pins, clocks and
+port budgets equal those of the closed levels (their LEF views and scan chain lists are identical
+in that build).
 
 
 Outline and pins
@@ -29,7 +32,7 @@ Signal pins are on M4 and M6 at the east and west edges and on M7 at the south a
 The side pins all lie within the band (y from 60.8 to 130.2 µm). The hit pins of an octant lie in
 line with that octant's tile, and their wires run over the tile on M7 to the band.
 
-The table is derived from ``build/flow/ttp_top/views/ttp_top.lef`` of the closure build. Spans
+The table is derived from ``build/eco_flow/ttp_top/views/ttp_top.lef`` of the release build. Spans
 are pin centres in µm from the lower left corner of the block.
 
 .. list-table::
@@ -202,8 +205,8 @@ from the pin to the first synchronizer flop is bounded to 445 ps in ``func`` and
 The timing views are written from constraints without the driving cell, so the sessions that write
 them see an ideal edge at the inputs. With that edge, a few hit inputs show negative hold slack at
 the feeder registers, at worst -14.6 ps at TT on ``hit_o1_code[9]`` (build report
-``build/flow/ttp_top/views/logs/views_tt.log``). Sign-off puts the ``BUFx4_ASAP7_75t_R`` driver on
-these inputs and passed hold with it (record: top sign-off with the final power grid). Time the
+``build/eco_flow/ttp_top/views/logs/views_tt.log``). Sign-off puts the ``BUFx4_ASAP7_75t_R`` driver on
+these inputs and passed hold with it (record: sign-off of both levels after the leakage ECO). Time the
 hit inputs on the views with your real driver.
 
 
@@ -260,48 +263,55 @@ side of that interface's budgets.
      - FF
    * - ``core_clk``, mean at the top's registers
      - 439.6
-     - 348.6
+     - 330.2
      - 268.4
    * - ``core_clk``, top registers, min to max
      - 423.6 to 455.8
-     - not measured
+     - 317.4 to 343.9
      - 257.8 to 280.4
-   * - ``core_clk``, port registers from the mean
-     - -12.3 to +12.7
-     - within ±11.7
-     - -9.3 to +9.4
    * - ``axi_clk``, mean at its registers
      - 413.7
-     - 317.4
+     - 300.8
      - 235.4
-   * - ``axi_clk``, port registers from the mean
-     - -4.5 to +1.8
-     - within ±2.7
-     - -4.3 to +1.3
+   * - ``axi_clk``, registers, min to max
+     - 407.5 to 415.5
+     - 296.5 to 302.4
+     - 231.1 to 236.7
+   * - Port registers of both clocks, from their clock's mean
+     - -12.3 to +12.7
+     - -10.4 to +10.4
+     - -9.3 to +9.4
    * - Memory clock pins, min to max
      - 450.8 to 461.1
-     - not measured
+     - 339.8 to 347.4
      - 275.5 to 282.8
-   * - Tile registers (tile pin plus the tile's insertion delay)
-     - 429.9 to 436.4
-     - not measured
-     - 267.7 to 272.0
-   * - Insertion delay (latest arrival at a register or memory)
+   * - Tile registers, min to max
+     - 408.7 to 428.0
+     - 309.8 to 325.2
+     - 253.4 to 267.8
+   * - Insertion delay (latest late arrival at a register or memory)
      - 494.3
-     - 381.6
+     - 371.7
      - 302.1
    * - Skew over the registers and memories of both clocks
      - 53.6
-     - 44.6
+     - 50.9
      - 51.7
+   * - Sign-off's mean arrival, ``core_clk`` / ``axi_clk``
+     - 448.2 / 413.0
+     - 338.1 / 300.5
+     - 276.0 / 235.6
 
-The SS and FF columns come from the build report ``build/flow/ttp_top/final/clock.rpt``, which has
-no TT figures. The TT column comes from an earlier layout, the one of the record "Top sign-off with
-the final power grid". There the mean arrivals and port-register offsets are from sign-off's clock
-check, which read 463.1 ps for the ``core_clk`` mean at SS on that layout, and the insertion delay
-and skew are from the clock script. The specification's limits are 595 ps of insertion delay from
-the pin to any register or memory, 100 ps of skew block-wide and 80 ps within a tile. Within a tile
-the skew is 12.9 ps at SS (record: first sign-off of both levels).
+Every row but the last comes from the project's clock script on the flat netlists of the
+top and the eight tiles after the ECO, with each copy's parasitics, in ``func`` (build reports
+``build/eco_flow/checks/clocks/ttp_top/func_SS``, ``func_TT`` and ``func_FF``, with every sink's
+arrival in ``sinks.tsv``). The last row is sign-off's clock check of the top, which reads the
+tiles through their timing models (record: sign-off of both levels after the leakage ECO). The
+shift mode has the same arrivals. The specification's limits are 595 ps of insertion delay from
+the pin to any register or memory, 100 ps of skew block-wide and 80 ps within a tile. Within a
+tile the skew is 12.9 ps at SS, 10.2 ps at TT and FF. The closure build, before the ECO, gave the
+same SS and FF figures for the top's registers, memories, insertion delay and skew, since the ECO
+keeps the clock network.
 
 
 Resets
@@ -350,7 +360,7 @@ Scan is full mux-D scan. Scan flops replace the registers after the floorplan, a
 stitched by location. A chain stays within one clock domain, so there are no lockup latches, and
 each chain ends so that ``scan_out`` repeats ``scan_in``. The six chains of each tile are joined
 into top chains, so the block shows 64 chains on ``scan_in[63:0]`` and ``scan_out[63:0]``, 32,870
-flops in all. The table is read from ``build/flow/ttp_top/views/scan_chains.txt`` of the current
+flops in all. The table is read from ``build/eco_flow/ttp_top/views/scan_chains.txt`` of the release
 top build, which also lists the flops of each chain in order.
 
 .. list-table::
@@ -414,7 +424,8 @@ Static IR drop
 The specification allows 3% of static drop on each rail and shares it between the levels, because
 their drops add. Each level is measured with its supply pins held at the supply along their whole
 length, so the drop in your grid and along the M9 straps is not part of these figures. Both runs
-used the bench's workload at TT, 0.7 V and 1.125 GHz.
+used the bench's workload at TT, 0.7 V and 1.125 GHz, in the runs of the record "Sign-off of both
+levels after the leakage ECO".
 
 .. list-table::
    :header-rows: 1
@@ -429,12 +440,12 @@ used the bench's workload at TT, 0.7 V and 1.125 GHz.
      - 1.0%
      - 0.20% (1.4 mV)
      - 0.21% (1.5 mV)
-     - the tile's sign-off run (record: first sign-off of both levels)
+     - the tile's sign-off run after the ECO
    * - Top
      - 2.0%
      - 1.62% (11.4 mV)
      - 1.80% (12.6 mV)
-     - record: top sign-off with the final power grid
+     - the top's sign-off run after the ECO
    * - Total
      - 3.0%
      - 1.82%
@@ -493,25 +504,58 @@ sign-off run on the same workload.
      - 108.71
      - 155 mA at 0.7 V
 
-Glitch power is left out, because the activity comes from a run without cell delays. Leakage at TT
-before the leakage ECO is 53.1 µW in the top's cells and 1,858 µW with the memories (record: top
-sign-off with the final power grid), and 3.46 µW in each tile (record: first sign-off of both
-levels). The leakage ECO lowers the cells' share, and its sign-off reports the figures after it.
+Glitch power is left out, because the activity comes from a run without cell delays. The
+release sign-off reads 108.7 mW for the block (the top with its tiles counted at 2.08 mW each) and
+2.07 mW for a tile.
+
+Leakage at TT, after the leakage ECO, is given by level and Vt in each level's Vt and leakage
+report among the views. In short, from the project's leakage script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - Before the ECO (µW)
+     - After (µW)
+     - Change
+   * - One tile's cells
+     - 3.460
+     - 3.247
+     - -6.2%
+   * - Top cells
+     - 44.68
+     - 20.59
+     - -53.9%
+   * - Memories (estimate, typical-only models)
+     - 1,804.6
+     - 1,804.6
+     - 0
+   * - Block, eight tiles, top and memories
+     - 1,877.0
+     - 1,851.2
+     - -1.4%
+
+Sign-off's power check, which runs with the workload's activity, reads 4.237 µW for a tile and
+1,832.6 µW for the top with its memories after the ECO (4.510 and 1,863.9 before). The memories
+dominate the block's leakage, and their figure is an estimate.
 
 
 Hand-off views
 ==============
 
-``make views`` builds both levels to their routed databases where needed and writes their views
-into ``build/flow/ttp_tile/views`` and ``build/flow/ttp_top/views``. Each Liberty model is written
+``make views`` builds both levels to their closed, routed databases where needed, runs the leakage
+ECO on each (the tile first, since the top's ECO is timed with the tile ECO's views) and writes the
+views of the ECO databases into ``build/eco_flow/ttp_tile/views`` and
+``build/eco_flow/ttp_top/views``. ``make signoff`` does the same and then signs both levels off. A
+clean build of both took about 15 minutes in the release run, at 4 threads a step. Each Liberty model is written
 in a session with its corner alone, because a session with several corners gives all the models
 the slow corner's clock-to-output. The session reads the ``func`` constraints with their
 ``set_driving_cell`` lines removed. The models carry the clock tree's insertion delay on the clock
 pins and carry no power.
 
-The hand-off views are the ones after the leakage ECO, written from the ECO's databases into the
-folders of the table. The ECO changes only cell masters in place, so the outline, pins, clock tree
-and wiring equal those of the closed levels.
+The ECO changes only cell masters in place, so the outline, pins, clock tree and wiring equal those
+of the closed levels, whose views of the same form stay under ``build/flow/LEVEL/views``.
 
 .. list-table::
    :header-rows: 1
@@ -532,8 +576,8 @@ and wiring equal those of the closed levels.
      - ``build/eco_flow/ttp_tile/views/ttp_tile.spef``,
        ``build/eco_flow/ttp_top/views/ttp_top.spef``
    * - Constraints (SDC), ``func``
-     - ``build/eco_flow/ttp_tile/views/ttp_tile.sdc``,
-       ``build/eco_flow/ttp_top/views/ttp_top.sdc``
+     - ``build/eco_flow/ttp_tile/views/ttp_tile_func.sdc``,
+       ``build/eco_flow/ttp_top/views/ttp_top_func.sdc``
    * - Constraints (SDC), ``shift``
      - ``build/eco_flow/ttp_tile/views/ttp_tile_shift.sdc``,
        ``build/eco_flow/ttp_top/views/ttp_top_shift.sdc``
@@ -543,13 +587,13 @@ and wiring equal those of the closed levels.
    * - Scan chain list
      - ``build/eco_flow/ttp_tile/views/scan_chains.txt``,
        ``build/eco_flow/ttp_top/views/scan_chains.txt``
-   * - Vt mix and TT leakage
-     - ``build/eco_flow/ttp_tile/checks/mix.txt`` and ``verdicts.txt``,
-       ``build/eco_flow/ttp_top/checks/mix.txt`` and ``verdicts.txt``
+   * - Vt mix and TT leakage, before and after the ECO, with the slack change
+     - ``build/eco_flow/ttp_tile/views/ttp_tile_vt_leakage.txt``,
+       ``build/eco_flow/ttp_top/views/ttp_top_vt_leakage.txt``
 
 The top's GDS holds the top's cells and the tile's layout, but the two memory masters
 (``fakeram_256x64`` and ``fakeram7_128x64``) are left as empty cells at their 14 places, because
-the kit's memories have no layout (build report ``build/flow/ttp_top/final/gds_merge.log``). You
+the kit's memories have no layout (build report ``build/eco_flow/ttp_top/final/gds_merge.log``). You
 must supply their layout under those cell names. Their timing views are typical only, so a timing
 figure through them is an estimate, and the block's constraints derate them by 10% rather than 5%.
 
@@ -557,8 +601,9 @@ figure through them is an estimate, and the block's constraints derate them by 1
 Open items
 ==========
 
-Both levels are signed off before the leakage ECO (record: closure sign-off of both levels). The
-following items are open at hand-off.
+Both levels are signed off after the leakage ECO, each with ``SIGNOFF PASS`` under its locked
+limits and again under the release bars (record: sign-off of both levels after the leakage ECO).
+The following items are open at hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -566,24 +611,26 @@ following items are open at hand-off.
 
    * - Item
      - What it means for you
-   * - The leakage ECO has not yet been signed off on both levels, so no run records the views,
-       leakage and timing after it.
-     - Take the views only from the ECO's databases once both levels sign off.
    * - The trunk misses the specification's targets of 200 ps to the column taps (237 to 243 ps)
-       and 450 ps of insertion delay (494 ps at SS), and keeps the 595 ps limit (build report
-       ``build/flow/ttp_top/final/clock.rpt``).
+       and 450 ps of insertion delay (494 ps at SS), and keeps the 595 ps limit.
      - Balance to the insertion delay in the table under Clocks, not to the 450 ps target.
    * - Hold at FF at the top is thin, +3.5 ps in sign-off and +3.3 ps in flat timing, on the hit
        input ports (record: top hold margin at the fast corner).
      - Your drivers must keep the minimum input delay of 0 ps from the mean register arrival with
        at least the strength of a BUFx4, as the port budgets state.
+   * - Setup at SS after the ECO is +10.0 ps in the tile, +11.5 ps at the top and +10.6 ps in flat
+       timing, near the ECO's margins.
+     - A later change inside the block, or an extraction that reads its wires slower, has about
+       10 ps of room.
    * - After an accept at the age limit, the readout receiver may hold ``rd_ready`` low for at
        most 26 cycles in all during one packet, or for up to 51 cycles in one stretch, less than
        the 64 cycles first planned.
      - Your readout receiver must keep within this budget, which the Gila-TTP interface, Receiver
        budget, derives.
-   * - The memories' power and timing rest on the kit's typical views and the specification's
-       estimates.
-     - Treat the power, the IR drop and the timing of memory paths as estimates.
+   * - The memories' power, leakage and timing rest on the kit's typical views and the
+       specification's estimates.
+     - Treat the power, the leakage, the IR drop and the timing of memory paths as estimates.
    * - The memories have no layout in the top's GDS.
      - Merge their layout before chip-level DRC and LVS.
+   * - Sign-off's DRC ran on sampled windows (156 of the top's 780, 36 of the tile's 54).
+     - Run your chip-level DRC over the whole block.
