@@ -1,8 +1,8 @@
 # Sign-off scripts of the project's own
 # Needs BUILD, PYTHON and tools/flow.mk from the Makefile. Every target reads the routed views of both levels
-# and writes only under build/checks. CHECK_FLOW points them at another build folder of the same layout.
+# and writes only under the grade's checks folder. CHECK_FLOW points them at another build folder of the same layout.
 
-CHECKS := build/checks
+CHECKS := $(GRADE_ROOT)/checks
 CHECK_FLOW ?= $(BUILD)
 CHECK_THREADS := 2
 CHECK_TIMEOUT ?= 1800
@@ -32,7 +32,7 @@ mkdir -p $(5); \
 ( PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_UNMATCHED='$(SDC_UNMATCHED)' MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
 	TILE_NETLIST=$(CHECK_TILE)/views/ttp_tile.v TILE_SPEF=$(CHECK_TILE)/views/ttp_tile.spef \
 	TOP_NETLIST=$(CHECK_TOP)/views/ttp_top.v TOP_SPEF=$(CHECK_TOP)/views/ttp_top.spef \
-	CHECK_LEVEL=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_SDC=constraints/$(2)_$(3).sdc CHECK_OUT=$(5) \
+	CHECK_LEVEL=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_SDC=constraints/$(2)$$([ $(3) = func ] && echo '$(GRADE_TAG)')_$(3).sdc CHECK_OUT=$(5) \
 	$(6) \
 	timeout $(CHECK_TIMEOUT) laypnr -threads $(CHECK_THREADS) -no_init -no_splash -exit $(1) 2>&1; \
 	echo "session status $$?" ) | tee $(5)/session.log | grep --line-buffered -E '^(PASS |FAIL |FIGURE |views: |flat timing: |clocks: |leakage: )'; \
@@ -138,7 +138,7 @@ signoff-scripts:
 .PHONY: checks-flat checks-clocks checks-layout checks-vt checks-scan-inputs signoff-scripts
 
 # Sign-off scripts on spoiled inputs
-# Each fault is planted in a copy under build/checks/faults and must make its script fail on the item named.
+# Each fault is planted in a copy under the checks folder's faults and must make its script fail on the item named.
 # The flat timing runs at a 500 ps period and once without the tile's parasitics, the clock script with one
 # leaf clock net of the tile twenty times as heavy, the layout script with a tile moved 3 um into its channel,
 # the Vt mix with every RVT cell of the tile made SLVT, the leakage without the tile's netlist, and the scan
@@ -157,7 +157,7 @@ signoff-scripts-faults:
 	@rm -rf $(FAULTS) && mkdir -p $(FAULTS)/flat_period $(FAULTS)/flat_parasitics $(FAULTS)/clocks $(FAULTS)/layout \
 		$(FAULTS)/vt $(FAULTS)/leakage $(FAULTS)/scan_inputs
 	@failed=0; \
-	sed 's/-period 889 /-period 500 /' constraints/ttp_top_func.sdc > $(FAULTS)/flat_period/ttp_top_func.sdc; \
+	sed 's/-period $(GRADE_PERIOD) /-period 500 /' $(TOP_SDC) > $(FAULTS)/flat_period/ttp_top_func.sdc; \
 	$(call expect_fault,flat timing period,^FAIL setup func SS,$(FAULTS)/flat_period/run.log,\
 		$(call timing_check,scripts/flat_timing.tcl,ttp_top,func,SS,$(FAULTS)/flat_period,\
 			CHECK_SDC=$(FAULTS)/flat_period/ttp_top_func.sdc)) || failed=1; \

@@ -6,14 +6,18 @@ LAYOUT_THREADS ?= 8
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 3600
 
+# Grade settings of synthesis
+# A grade without a file of its own synthesizes with the script's defaults.
+SYNTH_GRADE := $(wildcard tools/synth_$(GRADE).tcl)
+
 # Synthesis: top, file list, constraints, output folder
-synthesize = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(MACRO_LIBS)" BLACK_BOXES="$(BLACK_BOXES)" \
+synthesize = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(MACRO_LIBS)" BLACK_BOXES="$(BLACK_BOXES)" SYNTH_GRADE="$(SYNTH_GRADE)" \
 	gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(SYNTH_THREADS) > $(4)/synth.log 2>&1
 
 # Layout step: script, output folder, log name
 # FLOW_UNMATCHED matches the timer's warnings on an SDC query that finds nothing, so the flow can stop on them.
 SDC_UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found\.|does nothing|nothing is named)
-layout = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_OUT=$(2) FLOW_UNMATCHED='$(SDC_UNMATCHED)' MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
+layout = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_GRADE=$(GRADE) FLOW_OUT=$(2) FLOW_UNMATCHED='$(SDC_UNMATCHED)' MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
 	laypnr -threads $(LAYOUT_THREADS) -no_init -no_splash -exit -log $(2)/$(3).log $(1) > /dev/null
 
 # Equivalence of a layout netlist with the RTL: top, file list, netlist, work folder

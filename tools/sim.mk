@@ -1,7 +1,7 @@
 # Simulation checks for the Makefile
 # Needs bash as SHELL and PYTHON from the Makefile.
 
-SIM_DIR := build/sims
+SIM_DIR := $(GRADE_ROOT)/sims
 SIM_THREADS ?= 2
 SIM_SEED ?= 1
 SIM_TIMEOUT ?= 1800
@@ -12,10 +12,10 @@ SIM_MACROS := rtl/models/fakeram_256x64.v rtl/models/fakeram7_128x64.v
 # Netlists and chain records
 # The checks take the routed hand-off netlists. A netlist that is not there fails its check; give the placed
 # ones on the command line to run before routing.
-SIM_TILE_NETLIST ?= build/flow/ttp_tile/views/ttp_tile.v
-SIM_TOP_NETLIST ?= build/flow/ttp_top/views/ttp_top.v
-SIM_TILE_CHAINS ?= build/flow/ttp_tile/place/scan_chains.txt
-SIM_TOP_CHAINS ?= build/flow/ttp_top/place/scan_chains.txt
+SIM_TILE_NETLIST ?= $(BUILD)/ttp_tile/views/ttp_tile.v
+SIM_TOP_NETLIST ?= $(BUILD)/ttp_top/views/ttp_top.v
+SIM_TILE_CHAINS ?= $(BUILD)/ttp_tile/place/scan_chains.txt
+SIM_TOP_CHAINS ?= $(BUILD)/ttp_top/place/scan_chains.txt
 
 # Simulator
 # Cell timing is off. The cell models put a small delay on every flop output instead, so that a flop behind a

@@ -2,9 +2,10 @@
 # Needs BUILD, PYTHON, the stamp function and tools/flow.mk from the Makefile.
 
 TOP_DIR := $(BUILD)/ttp_top
-TOP_SDC := constraints/ttp_top_func.sdc
+TOP_SDC := constraints/ttp_top$(GRADE_TAG)_func.sdc
 TOP_RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/filelist.f 2>/dev/null)
-TOP_LAYOUT := flow/libraries.tcl flow/checks.tcl flow/dont_use.tcl flow/top/settings.tcl flow/top/columns.tcl
+TOP_GRADE := $(wildcard flow/top/grade_$(GRADE).tcl constraints/ttp_top$(GRADE_TAG)_scan_en.sdc)
+TOP_LAYOUT := flow/libraries.tcl flow/checks.tcl flow/dont_use.tcl flow/top/settings.tcl flow/top/columns.tcl $(TOP_GRADE)
 TOP_THREADS := 6
 
 # Tile views
@@ -73,7 +74,7 @@ $(TOP_DIR)/place/placed.png: $(TOP_DIR)/place/placed.def flow/top/picture.tcl
 
 # Two-corner sessions from the tree on
 # The memories' typical views serve both corners, and each corner takes the tile model of its own.
-TOP_CORNER_LAYOUT := flow/corners.tcl flow/checks.tcl flow/dont_use.tcl flow/top/settings.tcl flow/top/reports.tcl
+TOP_CORNER_LAYOUT := flow/corners.tcl flow/checks.tcl flow/dont_use.tcl flow/top/settings.tcl flow/top/reports.tcl $(TOP_GRADE)
 top_corners = MACRO_LIBS_SLOW=$(TILE_LIB_DIR)/ttp_tile_ss.lib MACRO_LIBS_FAST=$(TILE_LIB_DIR)/ttp_tile_ff.lib
 top_stage_lines = grep -h "^\(cts\|route\|final\|clock\)[a-z ]*: " $(1) | grep -v "^cts: \(gate\|u_\)"
 
@@ -186,7 +187,7 @@ $(TOP_VIEWS)/ttp_top_%.lib: $(TOP_VIEWS)/ttp_top_func.sdc
 # Floorplan and scan check of the placed top
 # The tile's chain record gives the length of each tile chain that a top chain passes through.
 TOP_CHECK = $(PYTHON) scripts/check_floorplan.py --level ttp_top --def $(TOP_DIR)/place/placed.def \
-	--settings flow/top/settings.tcl --chains $(TOP_DIR)/place/scan_chains.txt --limits signoff/ttp_top.limits.toml \
+	--settings flow/top/settings.tcl --chains $(TOP_DIR)/place/scan_chains.txt --limits signoff/ttp_top$(GRADE_TAG).limits.toml \
 	--block-chains ttp_tile=$(TILE_CHAINS) $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef))
 
 $(TOP_DIR)/place/check.txt: $(TOP_DIR)/place/placed.def scripts/check_floorplan.py flow/top/settings.tcl
@@ -204,7 +205,7 @@ top-check-faults: $(TOP_DIR)/place/placed.def
 
 # Early sign-off on the placed top
 top-early: $(TOP_DIR)/place/placed.def
-	signoff run signoff/ttp_top.toml --early $< --out $(TOP_DIR)/early
+	signoff run signoff/ttp_top$(GRADE_TAG).toml --early $< --out $(TOP_DIR)/early
 
 top-synth: $(TOP_DIR)/synth/ttp_top.v
 top-floorplan: $(TOP_DIR)/floorplan/floorplan.odb
