@@ -3,8 +3,25 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
-BUILD := build/flow
 PYTHON ?= python3
+
+# Speed grades
+# Each grade builds from the same RTL into a folder of its own, with the constraints and settings it selects.
+# The 1.125 GHz grade keeps release 1.0's folders and files.
+GRADES := 1125mhz 1250mhz
+GRADE ?= 1125mhz
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+grade_root_1125mhz := build
+grade_root_1250mhz := build/1250mhz
+grade_tag_1250mhz := _1250mhz
+grade_period_1125mhz := 889
+grade_period_1250mhz := 800
+GRADE_ROOT := $(grade_root_$(GRADE))
+GRADE_TAG := $(grade_tag_$(GRADE))
+GRADE_PERIOD := $(grade_period_$(GRADE))
+BUILD := $(GRADE_ROOT)/flow
 
 include tools/flow.mk
 
@@ -39,12 +56,13 @@ gds_merge = $(KLAYOUT_PYTHON) scripts/gds_merge.py --lyt $(PLATFORM_DIR)/KLayout
 # Stages of one level
 define level_rules
 $(1)_dir := $(BUILD)/$(1)
-$(1)_sdc := constraints/$(1)_func.sdc
-$(1)_layout := flow/libraries.tcl flow/dont_use.tcl flow/checks.tcl flow/$$($(1)_short)/settings.tcl
-$(1)_corner_layout := flow/corners.tcl flow/dont_use.tcl flow/checks.tcl flow/$$($(1)_short)/settings.tcl
+$(1)_sdc := constraints/$(1)$(GRADE_TAG)_func.sdc
+$(1)_grade := $$(wildcard flow/$$($(1)_short)/grade_$(GRADE).tcl constraints/$(1)$(GRADE_TAG)_scan_en.sdc)
+$(1)_layout := flow/libraries.tcl flow/dont_use.tcl flow/checks.tcl flow/$$($(1)_short)/settings.tcl $$($(1)_grade)
+$(1)_corner_layout := flow/corners.tcl flow/dont_use.tcl flow/checks.tcl flow/$$($(1)_short)/settings.tcl $$($(1)_grade)
 
 $$($(1)_dir)/synth.sha: FORCE
-	$$(call stamp,$$($(1)_rtl) $$($(1)_sdc) tools/synth.tcl tools/flow.mk)
+	$$(call stamp,$$($(1)_rtl) $$($(1)_sdc) tools/synth.tcl $(SYNTH_GRADE) tools/flow.mk)
 
 $$($(1)_dir)/synth/$(1).v: MACRO_LIBS = $$($(1)_macro_libs)
 $$($(1)_dir)/synth/$(1).v: BLACK_BOXES = $$($(1)_black_boxes)
@@ -84,7 +102,7 @@ $$($(1)_dir)/place/placed.png: $$($(1)_dir)/place/placed.def flow/picture.tcl
 
 $$($(1)_dir)/place/check.txt: $$($(1)_dir)/place/placed.def scripts/check_floorplan.py flow/$$($(1)_short)/settings.tcl
 	@set -o pipefail; $(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --settings flow/$$($(1)_short)/settings.tcl \
-		--chains $$($(1)_dir)/place/scan_chains.txt --limits signoff/$(1).limits.toml \
+		--chains $$($(1)_dir)/place/scan_chains.txt --limits signoff/$(1)$(GRADE_TAG).limits.toml \
 		$$(foreach lef,$$($(1)_macro_lefs),--lef $$(lef)) | tee $$@.new
 	@mv $$@.new $$@
 
@@ -187,7 +205,7 @@ $$($(1)_short)-picture: $$($(1)_dir)/place/placed.png
 $$($(1)_short)-check: $$($(1)_dir)/place/check.txt
 $$($(1)_short)-equiv: $$($(1)_dir)/equiv/report.json
 $$($(1)_short)-early: $$($(1)_dir)/place/placed.def
-	signoff run signoff/$(1).toml --early $$< --out $$($(1)_dir)/early
+	signoff run signoff/$(1)$(GRADE_TAG).toml --early $$< --out $$($(1)_dir)/early
 $$($(1)_short)-cts: $$($(1)_dir)/cts/cts.def
 $$($(1)_short)-route: $$($(1)_dir)/route/route.def
 $$($(1)_short)-final: $$($(1)_dir)/final.gds $$($(1)_dir)/final/routed.png
@@ -215,7 +233,7 @@ place: $(foreach level,$(LEVELS),$($(level)_short)-place)
 check-floorplan-faults: $(BUILD)/ttp_tile/place/placed.def
 	@for fault in pin_side chain utilization macro; do \
 		if $(PYTHON) scripts/check_floorplan.py --level ttp_tile --def $< --settings flow/tile/settings.tcl \
-			--chains $(BUILD)/ttp_tile/place/scan_chains.txt --limits signoff/ttp_tile.limits.toml \
+			--chains $(BUILD)/ttp_tile/place/scan_chains.txt --limits signoff/ttp_tile$(GRADE_TAG).limits.toml \
 			--fault $$fault > $(BUILD)/ttp_tile/place/fault_$$fault.txt; then \
 			echo "check-floorplan-faults: $$fault was not caught"; exit 1; \
 		else grep -h "^FAIL" $(BUILD)/ttp_tile/place/fault_$$fault.txt | sed "s/^/$$fault: /"; fi; \
@@ -247,24 +265,56 @@ include eco/eco.mk
 views: eco-views
 .PHONY: views
 
-# Sign-off of every level
-# Builds both levels to GDS, runs the leakage ECO on each and builds its views, runs the sign-off command on the
-# tile's ECO configuration and then on the top's, which reads the tile's run, and then the project's own scripts
-# on the ECO builds (flat timing after both ECOs among them), the scripts on spoiled inputs and the simulations on
-# the ECO netlists. Every part runs even when an earlier one failed, so that one pass shows every miss, and the
-# target fails if any part did.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, to be committed after a change that moves them.
+# Sign-off of both grades
+# Builds both grades side by side to GDS, with the leakage ECO of each level and its views, runs the sign-off
+# command on each grade's tile ECO configuration and then on its top's, which reads the tile's run, and runs each
+# grade's own scripts on its ECO build (flat timing after both ECOs among them), the scripts on spoiled inputs and
+# the simulations on the ECO netlists while the next grade is signed off. Every part runs even when an earlier one
+# failed, so that one pass shows every miss, and the target fails if any part did.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, to be committed after a change that moves
+# them; SIGNOFF_FLAGS_1125mhz and SIGNOFF_FLAGS_1250mhz set the flags of one grade alone.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS_1125mhz ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_1250mhz ?= $(SIGNOFF_FLAGS)
+SIGNOFF_OUT := build/make_signoff
+
+define signoff_grade
+signoff run signoff/ttp_tile$(grade_tag_$(1))_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS_$(1)) \
+	|| echo "ttp_tile$(grade_tag_$(1))_leak" >> $(SIGNOFF_OUT)/failed; \
+signoff run signoff/ttp_top$(grade_tag_$(1))_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS_$(1)) \
+	|| echo "ttp_top$(grade_tag_$(1))_leak" >> $(SIGNOFF_OUT)/failed; \
+echo "make signoff: own scripts and simulations of grade $(1) started, log $(SIGNOFF_OUT)/own_$(1).log"; \
+( $(MAKE) --no-print-directory GRADE=$(1) signoff-own > $(SIGNOFF_OUT)/own_$(1).log 2>&1 \
+	|| echo "own scripts of grade $(1)" >> $(SIGNOFF_OUT)/failed ) &
+endef
+
 signoff:
+	@set -o pipefail; rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT) && touch $(SIGNOFF_OUT)/failed; \
+	$(foreach grade,$(GRADES),( $(MAKE) --no-print-directory GRADE=$(grade) tile top eco eco-views 2>&1 \
+		| sed -u "s/^/$(grade): /" || echo "layout of grade $(grade)" >> $(SIGNOFF_OUT)/failed ) &) \
+	wait; \
+	$(foreach grade,$(GRADES),$(call signoff_grade,$(grade))) \
+	wait; \
+	$(foreach grade,$(GRADES),grep -h "^signoff-own\|^make\|FAIL" $(SIGNOFF_OUT)/own_$(grade).log | sed "s/^/$(grade): /";) \
+	if [ -s $(SIGNOFF_OUT)/failed ]; then echo "make signoff: failed: $$(paste -sd, $(SIGNOFF_OUT)/failed)"; exit 1; fi; \
+	echo "make signoff: every part of both grades passed"
+
+# Own scripts and simulations of one grade's ECO build
+signoff-own:
 	@failed=""; \
-	$(MAKE) tile top eco eco-views || failed="$$failed layout"; \
-	signoff run signoff/ttp_tile_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_tile_leak"; \
-	signoff run signoff/ttp_top_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_top_leak"; \
-	$(MAKE) eco-checks || failed="$$failed scripts"; \
-	$(MAKE) signoff-scripts-faults eco-faults || failed="$$failed script-faults"; \
-	$(MAKE) sim-checks SIM_TILE_NETLIST=$(ECO_BUILD)/ttp_tile/views/ttp_tile.v \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed scripts"; \
+	$(MAKE) --no-print-directory signoff-scripts-faults eco-faults || failed="$$failed script-faults"; \
+	$(MAKE) --no-print-directory sim-checks SIM_TILE_NETLIST=$(ECO_BUILD)/ttp_tile/views/ttp_tile.v \
 		SIM_TOP_NETLIST=$(ECO_BUILD)/ttp_top/views/ttp_top.v || failed="$$failed simulations"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every part passed"
-.PHONY: signoff
+	if [ -n "$$failed" ]; then echo "signoff-own: grade $(GRADE) failed:$$failed"; exit 1; fi; \
+	echo "signoff-own: grade $(GRADE), every script and simulation passed"
+
+# Sign-off of a grade's closed levels before the ECO
+signoff-closed:
+	@failed=""; \
+	signoff run signoff/ttp_tile$(GRADE_TAG).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_tile$(GRADE_TAG)"; \
+	signoff run signoff/ttp_top$(GRADE_TAG).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_top$(GRADE_TAG)"; \
+	if [ -n "$$failed" ]; then echo "signoff-closed: failed:$$failed"; exit 1; fi; \
+	echo "signoff-closed: both levels of grade $(GRADE) passed"
+.PHONY: signoff signoff-own signoff-closed

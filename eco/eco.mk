@@ -2,7 +2,7 @@
 # Needs BUILD, PYTHON, the stamp and gds_merge functions from the Makefile, tools/flow.mk, tools/top.mk and
 # tools/checks.mk. The ECO reads each level's closed database under $(BUILD) and writes only under $(ECO_BUILD).
 
-ECO_BUILD := build/eco_flow
+ECO_BUILD := $(GRADE_ROOT)/eco_flow
 ECO_THREADS := 4
 ECO_FAULTS := $(ECO_BUILD)/faults
 $(ECO_BUILD)/% eco-faults: private LAYOUT_THREADS = $(ECO_THREADS)
@@ -11,8 +11,8 @@ $(ECO_BUILD)/% eco-faults: private LAYOUT_THREADS = $(ECO_THREADS)
 TILE_CLOSED := $(BUILD)/ttp_tile
 TILE_ECO := $(ECO_BUILD)/ttp_tile
 TILE_ECO_VIEWS := $(TILE_ECO)/views
-TILE_ECO_LAYOUT := flow/corners.tcl flow/checks.tcl flow/tile/settings.tcl
-tile_eco_sdc := constraints/ttp_tile_func.sdc
+TILE_ECO_LAYOUT := flow/corners.tcl flow/checks.tcl flow/tile/settings.tcl $(ttp_tile_grade)
+tile_eco_sdc := $(ttp_tile_sdc)
 tile_eco_inputs = FLOW_TOP=ttp_tile ECO_LEVEL=tile FLOW_DB=$(TILE_CLOSED)/final/final.odb \
 	FLOW_SPEF=$(TILE_CLOSED)/final/ttp_tile.spef FLOW_SDC=$(tile_eco_sdc) ECO_SHIFT_SDC=constraints/ttp_tile_shift.sdc
 
@@ -249,8 +249,8 @@ eco-faults: $(TILE_ECO)/eco.sha $(TILE_ECO_VIEWS)/ttp_tile_vt_leakage.txt $(TOP_
 # Sign-off of both levels after the ECO, the tile first, since the top reads the tile's run
 eco-signoff: eco eco-views
 	@failed=""; \
-	signoff run signoff/ttp_tile_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_tile_leak"; \
-	signoff run signoff/ttp_top_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_top_leak"; \
+	signoff run signoff/ttp_tile$(GRADE_TAG)_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_tile$(GRADE_TAG)_leak"; \
+	signoff run signoff/ttp_top$(GRADE_TAG)_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_top$(GRADE_TAG)_leak"; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; echo "eco-signoff: both levels passed"
 
 eco-tile: $(TILE_ECO)/final.gds $(TILE_ECO)/final/routed.png $(TILE_ECO_LIBS)

@@ -13,9 +13,15 @@ set start [clock seconds]
 # own timing of the closed tile, a session like this one read up to 3.8 ps more setup and 4.6 ps more hold slack
 # at single endpoints, and flat timing at the top reads paths inside a tile up to 6 ps worse than the tile alone.
 # Sign-off's extraction of the top reads up to 12.3 ps less setup slack than the flow's at an endpoint, and a 10 ps
-# margin there left 0.4 ps at sign-off, so the top keeps 20 ps of setup.
+# margin there left 0.4 ps at sign-off, so the top keeps 20 ps of setup. A grade's settings may give its own.
 set swap_setup_margin [dict get {tile 10.0 top 20.0} $level]
 set swap_hold_margin 11.0
+if {[info exists eco_setup_margin]} {
+    set swap_setup_margin [dict get $eco_setup_margin $level]
+}
+if {[info exists eco_hold_margin]} {
+    set swap_hold_margin $eco_hold_margin
+}
 puts "eco: margins $swap_setup_margin ps setup, $swap_hold_margin ps hold"
 
 # Read the routed level in both modes

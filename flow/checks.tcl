@@ -20,6 +20,18 @@ proc read_checked_sdc {path} {
     puts "checks: $path read, no constraint matches nothing"
 }
 
+# Relate the freed scan enable to the clock
+# A grade may give scan_en's paths a stated relation in constraints/LEVEL_GRADE_scan_en.sdc. Without that file the
+# level's own rule, given as the arguments, stands.
+proc relate_scan_enable {args} {
+    set path constraints/$::env(FLOW_TOP)_$::env(FLOW_GRADE)_scan_en.sdc
+    if {[file exists $path]} {
+        read_checked_sdc $path
+    } elseif {[llength $args] > 0} {
+        uplevel #0 [join $args]
+    }
+}
+
 # Stop on an unconstrained endpoint
 # An endpoint counts as constrained when the timer gives it a setup slack. A path bounded only by set_max_delay
 # from an asynchronous port has one, although the constraint check of the timer calls such an endpoint unconstrained.

@@ -11,6 +11,7 @@ set start [clock seconds]
 read_db $::env(FLOW_DB)
 read_checked_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+relate_scan_enable
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 source $::env(FLOW_DIR)/dont_use.tcl
@@ -28,6 +29,7 @@ write_db $out/tree.odb
 set ::clock_tree_built 1
 read_checked_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+relate_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree "cts tree" core_clk
@@ -38,7 +40,7 @@ foreach corner {slow fast} {
 
 # Repair setup, then hold at both corners
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

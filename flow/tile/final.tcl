@@ -12,6 +12,7 @@ read_db $::env(FLOW_DB)
 set ::clock_tree_built 1
 read_checked_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+relate_scan_enable
 set_propagated_clock [all_clocks]
 
 # Save before extraction

@@ -34,6 +34,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set tap_area [expr {$rows * $taps_per_row * $tap_width * $row_height}]
     set core_area [expr {($synthesis_growth * $cell_area + $tap_area) / $routed_utilization}]
 }
+
+# Keep the outline where the settings fix one
+if {[info exists core_sites]} {
+    set sites $core_sites
+    set rows $core_rows
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

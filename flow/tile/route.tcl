@@ -11,6 +11,7 @@ read_db $::env(FLOW_DB)
 set ::clock_tree_built 1
 read_checked_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+relate_scan_enable
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -29,7 +30,7 @@ foreach corner {slow fast} {
 # Repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -41,6 +41,15 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
 set clock_max_slew 50
+
+# Timing repair
 # Flat timing at the top reads hold inside the tile a few ps worse than the tile alone, and extraction takes
 # a few more ps off the estimate, so repair keeps 15 ps.
+set setup_margin 0.0
 set hold_margin 15
+
+# Speed grade
+# A grade's own file follows and replaces what it names above.
+if {[info exists ::env(FLOW_GRADE)] && [file exists $::env(FLOW_DIR)/tile/grade_$::env(FLOW_GRADE).tcl]} {
+    source $::env(FLOW_DIR)/tile/grade_$::env(FLOW_GRADE).tcl
+}

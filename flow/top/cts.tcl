@@ -283,9 +283,9 @@ unset_case_analysis [get_ports scan_en]
 global_connect
 
 # Leave the scan enable's setup to the shift mode
-# Freed, scan_en would be timed against the 889 ps clock with the functional port budget, which it never runs
+# Freed, scan_en would be timed against the functional clock with the functional port budget, which it never runs
 # at. The shift mode times its setup at 5 ns, and its hold stays in this repair.
-set_false_path -setup -from [get_ports scan_en]
+relate_scan_enable set_false_path -setup -from \[get_ports scan_en\]
 
 # Buffer the inputs that still meet gates
 # Sign-off wants a buffer at every port. Placement buffered most inputs for load, but some go straight into
@@ -355,7 +355,7 @@ report_timing_figures "cts before repair" $out
 # Repair slew, load, setup and hold at both corners
 repair_design
 check_scan_enable scan_en $scan_enable_fanout_limit
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_checked_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 # Leave the scan enable's setup to the shift mode, as at the tree.
-set_false_path -setup -from [get_ports scan_en]
+relate_scan_enable set_false_path -setup -from \[get_ports scan_en\]
 
 # Save before extraction
 # Extraction drops the router's patches from the database, so the layout is written first.

@@ -37,7 +37,7 @@ check_constrained_endpoints
 # of slew buffers alone leaves them far short.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 write_db $out/repaired.odb
 
 # Legalize

@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_checked_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 # Leave the scan enable's setup to the shift mode, as at the tree.
-set_false_path -setup -from [get_ports scan_en]
+relate_scan_enable set_false_path -setup -from \[get_ports scan_en\]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 source $::env(FLOW_DIR)/dont_use.tcl
@@ -28,7 +28,7 @@ report_timing_figures "route: global routes" $out
 # Repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

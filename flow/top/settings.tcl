@@ -79,4 +79,11 @@ set scan_enable_fanout_limit 100
 # Timing repair
 # Hold is repaired 10 ps beyond the SDC margin, for the changes that routing brings. At 5 ps, sign-off read
 # +1.1 ps at FF on an input port path where the flow's final stage read +3.4 ps.
+set setup_margin 0.0
 set hold_margin 10.0
+
+# Speed grade
+# A grade's own file follows and replaces what it names above.
+if {[info exists ::env(FLOW_GRADE)] && [file exists $::env(FLOW_DIR)/top/grade_$::env(FLOW_GRADE).tcl]} {
+    source $::env(FLOW_DIR)/top/grade_$::env(FLOW_GRADE).tcl
+}

@@ -21,7 +21,7 @@ puts "views $corner: ${top}_$corner.lib written"
 
 # Report the tree and timing at this corner
 # The model keeps the scan enable's checks. The report leaves its setup to the shift mode, as the flow does.
-set_false_path -setup -from [get_ports scan_en]
+relate_scan_enable set_false_path -setup -from \[get_ports scan_en\]
 report_clock_figures "views $corner" $out/logs/clock_$corner.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/logs/setup_$corner.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/logs/hold_$corner.rpt
