@@ -57,7 +57,7 @@ gds_merge = $(KLAYOUT_PYTHON) scripts/gds_merge.py --lyt $(PLATFORM_DIR)/KLayout
 define level_rules
 $(1)_dir := $(BUILD)/$(1)
 $(1)_sdc := constraints/$(1)$(GRADE_TAG)_func.sdc
-$(1)_grade := $$(wildcard flow/$$($(1)_short)/grade_$(GRADE).tcl constraints/$(1)$(GRADE_TAG)_scan_en.sdc)
+$(1)_grade := $$(wildcard flow/$$($(1)_short)/grade_$(GRADE).tcl constraints/$(1)$(GRADE_TAG)_scan_en.sdc $$(if $(GRADE_TAG),flow/$$($(1)_short)/pins_*.tcl))
 $(1)_layout := flow/libraries.tcl flow/dont_use.tcl flow/checks.tcl flow/$$($(1)_short)/settings.tcl $$($(1)_grade)
 $(1)_corner_layout := flow/corners.tcl flow/dont_use.tcl flow/checks.tcl flow/$$($(1)_short)/settings.tcl $$($(1)_grade)
 
@@ -239,6 +239,32 @@ check-floorplan-faults: $(BUILD)/ttp_tile/place/placed.def
 		else grep -h "^FAIL" $(BUILD)/ttp_tile/place/fault_$$fault.txt | sed "s/^/$$fault: /"; fi; \
 	done
 .PHONY: check-floorplan-faults
+
+# Setup endpoints by closure group
+# PATHS_STAGE picks the database (place, cts, route or final); the placed one is timed with ideal clocks. The
+# thresholds are 89 ps, the period that the 1.25 GHz grade gives up, plus the leakage ECO's setup margin.
+PATHS_STAGE ?= final
+PATHS_THRESHOLD_ttp_tile ?= 99
+PATHS_THRESHOLD_ttp_top ?= 109
+PATHS_OUT = $(GRADE_ROOT)/paths/$(PATHS_STAGE)
+paths_spef = $(if $(filter final,$(PATHS_STAGE)),PATHS_SPEF=$(BUILD)/$(1)/final/$(1).spef)
+
+paths-tile:
+	@mkdir -p $(PATHS_OUT)/ttp_tile
+	@PATHS_LEVEL=ttp_tile PATHS_DB=$(BUILD)/ttp_tile/$(PATHS_STAGE)/$(if $(filter place,$(PATHS_STAGE)),placed,$(PATHS_STAGE)).odb \
+		PATHS_SDC=$(ttp_tile_sdc) $(call paths_spef,ttp_tile) PATHS_THRESHOLD=$(PATHS_THRESHOLD_ttp_tile) \
+		PATHS_OUT=$(PATHS_OUT)/ttp_tile FLOW_TOP=ttp_tile MACRO_LEFS= MACRO_LIBS= \
+		$(call layout,scripts/path_groups.tcl,$(PATHS_OUT)/ttp_tile,paths) || (tail -20 $(PATHS_OUT)/ttp_tile/paths.log; exit 1)
+	@$(PYTHON) scripts/path_groups.py $(PATHS_OUT)/ttp_tile/ttp_tile_setup.tsv | tee $(PATHS_OUT)/ttp_tile/groups.txt
+
+paths-top:
+	@mkdir -p $(PATHS_OUT)/ttp_top
+	@PATHS_LEVEL=ttp_top PATHS_DB=$(TOP_DIR)/$(PATHS_STAGE)/$(if $(filter place,$(PATHS_STAGE)),placed,$(PATHS_STAGE)).odb \
+		PATHS_SDC=$(TOP_SDC) $(call paths_spef,ttp_top) PATHS_THRESHOLD=$(PATHS_THRESHOLD_ttp_top) \
+		PATHS_OUT=$(PATHS_OUT)/ttp_top FLOW_TOP=ttp_top MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" $(top_corners) \
+		$(call layout,scripts/path_groups.tcl,$(PATHS_OUT)/ttp_top,paths) || (tail -20 $(PATHS_OUT)/ttp_top/paths.log; exit 1)
+	@$(PYTHON) scripts/path_groups.py $(PATHS_OUT)/ttp_top/ttp_top_setup.tsv | tee $(PATHS_OUT)/ttp_top/groups.txt
+.PHONY: paths-tile paths-top
 
 # Checks run by CI
 test:

@@ -24,8 +24,9 @@ proc read_checked_sdc {path} {
 # A grade may give scan_en's paths a stated relation in constraints/LEVEL_GRADE_scan_en.sdc. Without that file the
 # level's own rule, given as the arguments, stands.
 proc relate_scan_enable {args} {
-    set path constraints/$::env(FLOW_TOP)_$::env(FLOW_GRADE)_scan_en.sdc
-    if {[file exists $path]} {
+    set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+    set path constraints/$::env(FLOW_TOP)_${grade}_scan_en.sdc
+    if {$grade ne "" && [file exists $path]} {
         read_checked_sdc $path
     } elseif {[llength $args] > 0} {
         uplevel #0 [join $args]

@@ -50,8 +50,8 @@ function_checks() {
     step latency make sim-latency
 }
 
-# Tile flow through placement, its equivalence and its floorplan targets, the top through placement, then the
-# tile's function
+# Tile flow through placement, its equivalence and its floorplan targets, the top through placement, the
+# 1.25 GHz grade's tile through placement with its constraints, then the tile's function
 flow_checks() {
     step tile_place make tile-place
     step tile_equiv make tile-equiv
@@ -62,6 +62,10 @@ flow_checks() {
     step top_floorplan make top-check
     step top_vt make top-vt
     step top_early signoff_step "$out/top_early.signoff" run signoff/ttp_top.toml --early build/flow/ttp_top/place/placed.def --out "$out/top_early"
+    step grade_tile_place make GRADE=1250mhz tile-place
+    step grade_tile_floorplan make GRADE=1250mhz tile-check
+    step grade_tile_vt make GRADE=1250mhz tile-vt
+    step grade_tile_early signoff_step "$out/grade_tile_early.signoff" run signoff/ttp_tile_1250mhz.toml --early build/1250mhz/flow/ttp_tile/place/placed.def --out "$out/grade_tile_early"
     step tile_function signoff_step "$out/tile_function.signoff" run signoff/ttp_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/tile_function"
 }
 
@@ -77,7 +81,7 @@ wait "$function_group" "$flow_group"
 
 # Count every step, a step without an outcome as failed
 steps=(model vectors top_function tile_function reset_rtl latency tile_place tile_equiv tile_floorplan tile_vt
-    tile_early top_place top_floorplan top_vt top_early)
+    tile_early top_place top_floorplan top_vt top_early grade_tile_place grade_tile_floorplan grade_tile_vt grade_tile_early)
 passed=0
 failed=0
 missed=()

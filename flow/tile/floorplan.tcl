@@ -71,16 +71,21 @@ puts [format "floorplan: %d taps, %.1f um2; routed utilization foreseen %.1f %%"
 source $::env(FLOW_DIR)/tile/pdn.tcl
 
 # Place the pins on the band-facing edge
-# The clock pin is fixed at the middle of that edge, so that the top's tree reaches every tile alike.
-place_pin -pin_name $clock_pin -layer $pin_layer -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
+# A pin table, where the settings name one, keeps every pin where an earlier build put it.
+if {[info exists pin_table]} {
+    source $::env(FLOW_DIR)/tile/$pin_table
+} else {
+    # Fix the clock pin at the middle of that edge, so that the top's tree reaches every tile alike
+    place_pin -pin_name $clock_pin -layer $pin_layer -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
 
-# Spread the scan pins along the edge, one pair above each chain's stripe of the core
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set x [expr {$die_width * ($chain + 0.5) / $scan_chains}]
-    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer -location [list [expr {$x - 0.48}] $die_height] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer -location [list [expr {$x + 0.48}] $die_height] -force_to_die_boundary
+    # Spread the scan pins along the edge, one pair above each chain's stripe of the core
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set x [expr {$die_width * ($chain + 0.5) / $scan_chains}]
+        place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer -location [list [expr {$x - 0.48}] $die_height] -force_to_die_boundary
+        place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer -location [list [expr {$x + 0.48}] $die_height] -force_to_die_boundary
+    }
+    place_pins -hor_layers M4 -ver_layers $pin_layer -exclude left:* -exclude right:* -exclude bottom:* -corner_avoidance 2
 }
-place_pins -hor_layers M4 -ver_layers $pin_layer -exclude left:* -exclude right:* -exclude bottom:* -corner_avoidance 2
 
 # Swap in scan flops
 source $::env(FLOW_DIR)/scan_swap.tcl
