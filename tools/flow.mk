@@ -6,12 +6,8 @@ LAYOUT_THREADS ?= 8
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 3600
 
-# Grade settings of synthesis
-# A grade without a file of its own synthesizes with the script's defaults.
-SYNTH_GRADE := $(wildcard tools/synth_$(GRADE).tcl)
-
 # Synthesis: top, file list, constraints, output folder
-synthesize = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(MACRO_LIBS)" BLACK_BOXES="$(BLACK_BOXES)" SYNTH_GRADE="$(SYNTH_GRADE)" \
+synthesize = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(MACRO_LIBS)" BLACK_BOXES="$(BLACK_BOXES)" \
 	gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(SYNTH_THREADS) > $(4)/synth.log 2>&1
 
 # Layout step: script, output folder, log name
