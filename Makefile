@@ -62,7 +62,7 @@ $(1)_layout := flow/libraries.tcl flow/dont_use.tcl flow/checks.tcl flow/$$($(1)
 $(1)_corner_layout := flow/corners.tcl flow/dont_use.tcl flow/checks.tcl flow/$$($(1)_short)/settings.tcl $$($(1)_grade)
 
 $$($(1)_dir)/synth.sha: FORCE
-	$$(call stamp,$$($(1)_rtl) $$($(1)_sdc) tools/synth.tcl $(SYNTH_GRADE) tools/flow.mk)
+	$$(call stamp,$$($(1)_rtl) $$($(1)_sdc) tools/synth.tcl tools/flow.mk)
 
 $$($(1)_dir)/synth/$(1).v: MACRO_LIBS = $$($(1)_macro_libs)
 $$($(1)_dir)/synth/$(1).v: BLACK_BOXES = $$($(1)_black_boxes)
@@ -249,19 +249,23 @@ PATHS_THRESHOLD_ttp_top ?= 109
 PATHS_OUT = $(GRADE_ROOT)/paths/$(PATHS_STAGE)
 paths_spef = $(if $(filter final,$(PATHS_STAGE)),PATHS_SPEF=$(BUILD)/$(1)/final/$(1).spef)
 
+paths-tile: MACRO_LEFS =
+paths-tile: MACRO_LIBS =
 paths-tile:
 	@mkdir -p $(PATHS_OUT)/ttp_tile
 	@PATHS_LEVEL=ttp_tile PATHS_DB=$(BUILD)/ttp_tile/$(PATHS_STAGE)/$(if $(filter place,$(PATHS_STAGE)),placed,$(PATHS_STAGE)).odb \
 		PATHS_SDC=$(ttp_tile_sdc) $(call paths_spef,ttp_tile) PATHS_THRESHOLD=$(PATHS_THRESHOLD_ttp_tile) \
-		PATHS_OUT=$(PATHS_OUT)/ttp_tile FLOW_TOP=ttp_tile MACRO_LEFS= MACRO_LIBS= \
+		PATHS_OUT=$(PATHS_OUT)/ttp_tile FLOW_TOP=ttp_tile \
 		$(call layout,scripts/path_groups.tcl,$(PATHS_OUT)/ttp_tile,paths) || (tail -20 $(PATHS_OUT)/ttp_tile/paths.log; exit 1)
 	@$(PYTHON) scripts/path_groups.py $(PATHS_OUT)/ttp_tile/ttp_tile_setup.tsv | tee $(PATHS_OUT)/ttp_tile/groups.txt
 
+paths-top: MACRO_LEFS = $(TOP_MACRO_LEFS)
+paths-top: MACRO_LIBS = $(TOP_MACRO_LIBS)
 paths-top:
 	@mkdir -p $(PATHS_OUT)/ttp_top
 	@PATHS_LEVEL=ttp_top PATHS_DB=$(TOP_DIR)/$(PATHS_STAGE)/$(if $(filter place,$(PATHS_STAGE)),placed,$(PATHS_STAGE)).odb \
 		PATHS_SDC=$(TOP_SDC) $(call paths_spef,ttp_top) PATHS_THRESHOLD=$(PATHS_THRESHOLD_ttp_top) \
-		PATHS_OUT=$(PATHS_OUT)/ttp_top FLOW_TOP=ttp_top MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" $(top_corners) \
+		PATHS_OUT=$(PATHS_OUT)/ttp_top FLOW_TOP=ttp_top $(top_corners) \
 		$(call layout,scripts/path_groups.tcl,$(PATHS_OUT)/ttp_top,paths) || (tail -20 $(PATHS_OUT)/ttp_top/paths.log; exit 1)
 	@$(PYTHON) scripts/path_groups.py $(PATHS_OUT)/ttp_top/ttp_top_setup.tsv | tee $(PATHS_OUT)/ttp_top/groups.txt
 .PHONY: paths-tile paths-top
