@@ -6,7 +6,8 @@ set out $::env(CHECK_OUT)
 set label "$level $mode $corner"
 
 # Limits and targets at this level, in ps
-# The plan's targets are printed beside each limit and do not decide a verdict.
+# The plan's targets are printed beside each limit and do not decide a verdict. Sign-off's own limit on port
+# registers, 5 % of the period, is printed too.
 set insertion_limit 595
 set insertion_target 450
 set block_skew_limit 100
@@ -14,7 +15,7 @@ set block_skew_target 90
 set tile_skew_limit 80
 set tile_skew_target 60
 set port_offset_limit 30
-set port_offset_signoff 44
+set port_offset_signoff [format %.0f [expr {0.05 * [get_property [get_clocks core_clk] period]}]]
 set slew_limit 60
 set slew_target 50
 
