@@ -270,3 +270,69 @@ The closure of both levels showed five more cases (record: closure sign-off of b
      - Hold is repaired 10 ps beyond the constraints. Sign-off reads +3.5 ps.
      - mitigated, thin margin listed as open
      - sign-off's slack check, flat timing (record: top hold margin at the fast corner)
+
+Speed grade review
+==================
+
+The plan's section on the 1.25 GHz speed grade was reviewed before the grade's design work, with
+the requirements, the plan, the grade's limits and release 1.0's constraints, records and routed
+path reports. The ids S1 to S3 in this table are the speed grade review's own and are not the
+cases of the second review above. Each case is covered by the runs named, whose records give the
+verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The tile boundary budgets were kept in ps, so the tile took the whole 89 ps cut. Release
+       1.0 gives the top 500 ps and the tile 362 ps of the 862 ps that a flat path keeps, and at
+       800 ps the tile is left 273 ps. The tile's ``scan_en`` input to the SE pin of a table clock
+       gate has +71.8 ps at 889 ps under the 500 ps input budget, already on SLVT inverters, and
+       so -17.2 ps at 800 ps. Flat timing across the tile edges falls from +68.0 ps to about
+       -21 ps on the same layout.
+     - high
+     - The split is derived again from the 773 ps that a flat path keeps at 800 ps, by direction:
+       565 ps outside and 208 ps inside for inputs, 523 and 250 ps for outputs, 593 and 180 ps
+       for ``sum_valid``. ``scan_en`` gets a stated relation to the SE pins (a setup multicycle
+       of four ``core_clk`` cycles, hold on the launching edge) instead of a functional budget.
+       The tile edge is a closure group of its own.
+     - Flat timing at 800 ps of the grade's closed levels (record: sign-off of the 1.25 GHz
+       grade's closed levels), sign-off of both levels of the grade
+       (``signoff/ttp_tile_1250mhz.toml``, ``signoff/ttp_top_1250mhz.toml``)
+     - covered by the runs named
+   * - S2
+     - The plan kept release 1.0's recorded figures and also changed the RTL that made them. A
+       parallel-prefix accumulator removes the tile's worst path (+46.4 ps in sign-off), the next
+       paths sit 15 to 19 ps higher, and the record's tolerance is 2 % of the period (17.8 ps), so
+       the 1.125 GHz build from the same checkout no longer matches its record, its cell count or
+       its views.
+     - medium
+     - The grade's own settings (synthesis, constraints, budgets, Vt use and repair margins) are
+       selected by the grade, so a 1.125 GHz build keeps release 1.0's. An RTL change needs a
+       path report that the settings cannot fix. After one, both grades use the new RTL, the
+       1.125 GHz grade is signed off again as release 1.1, and release 1.0 is rebuilt from its
+       commit.
+     - ``make signoff`` of both grades (record: release 1.1)
+     - covered by the runs named
+   * - S3
+     - The closure plan named only the adders and the multipliers. Every path of release 1.0 with
+       less than 89 ps of slack fails at 800 ps. The tile's window update (+62.1 ps) and its
+       score-to-partial-sum path (+71.6 ps), the top's accept check (+49.9 ps, launched 62 ps late
+       across band columns) and the hodoscope pass to the gated sums (+48.3 ps) fall to -17 to
+       -41 ps, and the named fixes reach none of them.
+     - medium
+     - Every endpoint under the period cut plus the leakage ECO's margin is taken from release
+       1.0's routed reports and grouped by cause (arithmetic, control logic, clock skew between
+       columns, tile edge), each group with its fix. The Vt use of each level is budgeted against
+       the mix before it is spent.
+     - Release 1.0's endpoints by group (record: release 1.0 setup endpoints by cause, for the
+       1.25 GHz grade), the grade's closure by group (record: closure of the 1.25 GHz grade by
+       group)
+     - covered by the runs named
