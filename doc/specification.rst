@@ -1068,3 +1068,327 @@ The top's 6,782 flops fill 768 places in the joined chains, 5,916 in chains 48 t
 chain 63. No chain may be longer than 600 flops. The stages of a reset synchronizer must sit next
 to each other in one chain, and no chain may end on a synchronizer's first stage. In ``shift``
 both clocks run at 5.0 ns and every scan port has 2.0 ns each way.
+
+Speed grade 1.25 GHz
+====================
+
+The partition is built in a second speed grade that closes the same RTL at 1.25 GHz for a trigger
+system with a faster clock. A tile of this grade drops into the same top floorplan as a tile of
+the 1.125 GHz grade (release 1.0). Bins still come every 16 cycles, so a bin takes 12.8 ns instead
+of 14.2 ns.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+   * - ``core_clk``
+     - 0.800 ns (1.25 GHz)
+     - 5.0 ns
+   * - ``axi_clk``
+     - 1.600 ns (625 MHz), divided by two upstream and edge-aligned
+     - 5.0 ns
+
+Uncertainty stays 27 ps for setup and 8 ps for hold in both modes, with 5 % OCV derates. Setup is
+closed at SS, 0.63 V and 100 C, and hold at SS and FF, as in the 1.125 GHz grade.
+
+What stays and what changes
+---------------------------
+
+The grade keeps everything that the chip and the trigger system see, so you can use either grade
+without changing the integration:
+
+- the function, and the cycle behaviour at every port (every latency, throughput and handshake
+  budget counted in ``core_clk`` or ``axi_clk`` cycles is the same number of cycles)
+- the memories, their wrappers and their placement
+- the floorplan: the die of 381.888 × 190.944 µm, the band and its columns, the tile outline of
+  85.104 × 57.780 µm (4,917.3 µm²) with the core fixed at 1,556 sites by 208 rows, and the channels
+- every pin position, at the top and on the tile (the tile takes release 1.0's pin table)
+- the scan structure: chains, their lengths and their order
+- the block port budgets in ps, because they are the delays of the links and the neighbouring
+  blocks, not a share of the period
+- the insertion delay limit (595 ps) and the skew limits (100 ps block-wide, 80 ps in a tile)
+- the Vt mix of each level after the leakage ECO (SLVT at most 25 %, RVT at least 35 %)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block ports
+     - Budget in ``func``, both grades
+   * - Hits (``hit_o*_code``, ``hit_valid``, ``hit_layer``, ``hit_bin``)
+     - input 400 ps
+   * - Hodoscope and accept
+     - input 490 ps
+   * - Decision
+     - output 445 ps
+   * - Readout (``rd_*``)
+     - 355 ps each way
+   * - AXI4-Lite (``s_axi_*``, on ``axi_clk``)
+     - 890 ps each way
+   * - Test ports in ``func`` / in ``shift``
+     - 445 ps / 2.0 ns each way
+
+These figures change with the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - Port registers from their level's mean clock arrival (5 % of the period)
+     - 44 ps
+     - 40 ps
+   * - Tile port budgets
+     - 500 ps outside, 362 ps inside, both ways
+     - split by direction, derived below
+   * - Static IR drop, tile / top
+     - 1.0 % / 2.0 %
+     - 0.5 % / 2.5 %, still 3 % in all
+   * - Setup repair margin, tile / top
+     - 0 ps / 0 ps
+     - 20 ps / 15 ps
+
+The IR split moves because dynamic power rises with the clock (about 11 %) and the tile used
+0.21 % of its 1.0 % at 1.125 GHz. The top's IR check charges each tile at the tile's own workload
+power at 1.25 GHz.
+
+Tile port budgets at 1.25 GHz
+-----------------------------
+
+At 800 ps a flat path between a top register and a tile register keeps 773 ps after the 27 ps of
+setup uncertainty. The 1.125 GHz grade splits its 862 ps as 500 ps for the top and 362 ps for the
+tile on every port. Kept in ps, that split would leave the tile 273 ps and take none of the 89 ps
+cut from the top, whose side of these paths is the longer one. The grade therefore splits the
+773 ps again, from the delays that release 1.0's closed layout needs on each side of the tile pin,
+and splits inputs and outputs separately.
+
+The delays were measured in flat timing of release 1.0's closed views before the ECO (top and tile
+netlists with their extracted parasitics) at SS in ``func``. For every tile input and output pin of
+the eight tiles, the worst setup path through that pin was split where it crosses the pin. Both
+sides count from the mean clock arrival at that tile's own registers, as the tile's SDC does, and
+the wire that crosses the pin counts to the top. The tile alone, timed with its own constraints as
+its sign-off times it, gives the tile's side a second time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Top side, worst (path)
+     - Tile side, worst, flat / tile alone
+     - Worst flat slack at 889 ps, at 800 ps
+   * - Into the tiles
+     - 549.5 ps (feeder ``layer[1]`` to ``hit_layer[1]`` of tile 4). ``hit_valid``, ``hit_run``
+       and ``hit_close`` 506 to 538 ps, ``hit_code`` 271 ps
+     - 184.3 / 193.4 ps (197.0 ps flat from ``scan_in`` to an SI pin)
+     - +128.2 ps, +39.2 ps
+   * - Out of the tiles
+     - 226.8 ps (``cfg_rdata``), ``sum_window`` 89.7 ps
+     - 229.9 / 230.4 ps (``cfg_rdata``), ``sum_window`` 217.7 / 224.4 ps
+     - +409.3 ps, +320.3 ps without ``sum_valid``
+   * - ``sum_valid``
+     - 637.1 ps (tile 3 to the window gate's enable)
+     - 159.3 / 160.1 ps
+     - +68.0 ps, -21.0 ps
+
+The feeder's broadcast registers drive all eight tiles across the band, so inputs need most of the
+path on the top side. Outputs leave registers inside the tile (the window registers and the
+read-back register), so the tile needs more there and the top little. ``sum_valid`` is the
+exception. At the top the eight flags meet in one OR that enables the window gate in every column,
+and that enable is checked at the gate's own clock pin, about 130 ps ahead of the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - Delay outside the tile (max, min)
+     - Left inside the tile
+     - Margin on release 1.0's layout, top / tile alone
+   * - Inputs, including ``rst_n``, ``scan_en`` and the scan inputs
+     - 565 ps, 0 ps
+     - 208 ps
+     - 15.5 ps / 14.6 ps
+   * - Outputs, including the scan outputs
+     - 523 ps, 0 ps
+     - 250 ps
+     - 296 ps / 19.6 ps
+   * - ``sum_valid``
+     - 593 ps, 0 ps
+     - 180 ps
+     - -44.1 ps / 19.9 ps
+
+No split of 773 ps can carry ``sum_valid`` as laid out in release 1.0, because the path needs
+794 ps. It is given as much of the path as the tile can spare, and the top must take at least
+44 ps off its side. The grade's top closure does so. Flat timing at 800 ps of the grade's closed
+levels before the ECO reads +105.6 ps on ``sum_valid`` (tile 4 to the window gate's copy in
+column 3), in place of the -21.0 ps above, and +101.0 ps into the tiles (record: closure of the
+1.25 GHz grade by group). The minimums stay at 0 ps, because hold does not depend on the period.
+
+The top's constraints name no tile split. The top times every path to and from a tile through the
+tile's timing model, whose arcs hold the tile's own delays and not its budget. The split is
+therefore held by the tile's sign-off on the tile side and by flat timing across the hierarchy on
+the whole path.
+
+Scan enable at 1.25 GHz
+-----------------------
+
+Sign-off holds ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, so no sign-off mode times its
+paths. The layout flow frees it after reading the functional constraints, so that shift paths get
+hold repair, and then reads the grade's relation for the freed enable
+(``constraints/ttp_tile_1250mhz_scan_en.sdc`` and ``constraints/ttp_top_1250mhz_scan_en.sdc``).
+The relation replaces the setup false path that the 1.125 GHz top flow uses, so that the enable's
+paths are timed against what test really allows. Timed as a functional input at 800 ps instead,
+they would fail by 82.2 ps in the tile and 832.0 ps at the top.
+
+In test, ``scan_en`` changes only between shift and capture cycles, which both run at the 5.0 ns
+shift period, and it arrives within the 2,000 ps shift budget after an edge. It therefore has
+3,000 ps to reach every SE pin before the next edge. The relation is a setup multicycle of four
+``core_clk`` cycles from the ``scan_en`` port to those SE pins, and at the top also to the tiles'
+``scan_en`` pins, with hold kept on the launching edge. Counted on ``core_clk``, which launches
+``scan_en``, it gives the ``axi_clk`` flops the same 3,200 ps. With the functional input budget,
+the paths must settle in 2,755 ps from the top's pin and in 2,635 ps from the tile's, both within
+3,000 ps. Five cycles would ask for more than the shift clock gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure on release 1.0's layout at 800 ps, SS
+     - Tile
+     - Top
+   * - ``scan_en`` setup without the relation (functional budget, one cycle)
+     - -82.2 ps (clock gate of group 4)
+     - -832.0 ps (AXI request register)
+   * - ``scan_en`` setup with the relation
+     - +2,317.8 ps
+     - +1,064.2 ps (``core_clk``), +1,568.0 ps (``axi_clk``), +1,324.9 ps (tile pins)
+   * - ``scan_en`` hold, unchanged
+     - +36.0 ps
+     - +136.7 ps
+
+The relation holds only if you drive ``scan_en`` as stated: change it only while the clocks run at
+the shift period, within 2,000 ps after an edge, and capture at the shift period. The routed
+netlists show that ``scan_en`` reaches nothing but SE pins (3,271 in the tile, 6,847 at the top)
+and the eight tiles' ``scan_en`` pins, so the relation covers no functional path.
+
+Repair and ECO margins
+----------------------
+
+At 889 ps the closed levels kept 34 ps or more of setup before the ECO, so the flow repaired to
+0 ps and still left room for the difference between its timing and sign-off's. At 800 ps nothing
+is left over, so the grade's repair keeps a setup margin:
+
+- In the tile, 20 ps. A session like the flow's read up to 3.8 ps more setup slack than sign-off at
+  single endpoints, flat timing reads paths inside a tile up to 6 ps worse than the tile alone, and
+  extraction of the routed tile took up to 7 ps off the global-route estimate that repair works
+  on. The sum, 16.8 ps, is rounded up.
+- At the top, 15 ps. Sign-off's extraction of the top reads up to 12.3 ps less setup slack than
+  the flow's at an endpoint.
+
+The hold margins stay those of the 1.125 GHz grade (15 ps in the tile, 10 ps at the top), because
+hold does not depend on the period.
+
+The leakage ECO keeps the margins of the 1.125 GHz grade on every path through a swapped cell:
+10 ps of setup in the tile, 20 ps at the top and 11 ps of hold (section "Vt plan and leakage
+recovery"). They cover the ECO session's error against sign-off's timing, which is in ps and does
+not shrink with the period, so they are not scaled to the grade.
+
+Vt budget
+---------
+
+Repair at 800 ps spends LVT and SLVT cells, so each level's use is budgeted before it is spent.
+The budget is well inside the mix limits, so that the leakage ECO starts from a level that already
+meets the mix and has room to recover leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SLVT, closed level
+     - LVT and SLVT, closed level
+     - Used, closed
+     - Used, after the ECO
+   * - ``ttp_tile``
+     - at most 2 %
+     - at most 10 %
+     - 1.2 % / 5.5 %
+     - 0.2 % / 2.9 %
+   * - ``ttp_top``
+     - at most 15 %
+     - at most 30 %
+     - 10.5 % / 24.7 %
+     - 4.4 % / 13.6 %
+
+The shares count standard cells without taps, fill, decap and ties (record: closure of the
+1.25 GHz grade by group). RVT is 94.5 % of the tile and 75.3 % of the top when closed, and 97.1 %
+and 86.4 % after the ECO.
+
+Leakage and its activity
+------------------------
+
+The project's leakage figures come from a session on the level's routed netlist and parasitics at
+TT, 0.7 V and 25 C, with the timer's default activity: 0.1 transitions a clock period (800 ps in
+this grade) and a duty of 0.5 on every input, clocks by their waveforms, propagated through the
+cells and registers. The kit's Liberty gives leakage per state of a cell's pins, and at a duty of
+0.5 the timer counts only part of each combinational cell's state probability. Sign-off's power
+check uses the duty of every pin from the testbench's workload run and reads more for the same
+cells: in release 1.0's tile after the ECO, 4.237 µW against the project's 3.247 µW (record:
+leakage of the project's report against sign-off's power check). Compare leakage figures only
+when they come from the same activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leakage at TT, default activity (µW)
+     - Closed
+     - After the ECO
+   * - ``ttp_tile`` cells
+     - 5.771
+     - 3.381
+   * - ``ttp_top`` cells
+     - 73.845
+     - 34.313
+   * - Partition, with the memories' estimate and eight tiles
+     - 1,924.6
+     - 1,866.0
+
+Selecting the grade
+-------------------
+
+The make variable ``GRADE`` selects the grade. It is ``1125mhz`` by default, which builds the
+1.125 GHz grade into ``build/`` with release 1.0's files. With ``GRADE=1250mhz`` every stage
+builds into ``build/1250mhz`` and reads the grade's own files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.25 GHz grade
+   * - Closed levels
+     - ``build/1250mhz/flow`` (``make GRADE=1250mhz tile top``)
+   * - Leakage ECO and its views
+     - ``build/1250mhz/eco_flow`` (``make GRADE=1250mhz eco eco-views``)
+   * - Setup endpoints by closure group
+     - ``build/1250mhz/paths`` (``make GRADE=1250mhz paths-tile paths-top``)
+   * - Functional constraints
+     - ``constraints/ttp_tile_1250mhz_func.sdc``, ``constraints/ttp_top_1250mhz_func.sdc``
+   * - Scan enable relation
+     - ``constraints/ttp_tile_1250mhz_scan_en.sdc``, ``constraints/ttp_top_1250mhz_scan_en.sdc``
+   * - Shift constraints
+     - ``constraints/ttp_tile_shift.sdc``, ``constraints/ttp_top_shift.sdc`` (5.0 ns in both grades)
+   * - Layout settings
+     - ``flow/tile/grade_1250mhz.tcl`` (outline, pin table, margins), ``flow/top/grade_1250mhz.tcl``
+       (margins), read after each level's ``settings.tcl``
+   * - Tile pin table
+     - ``flow/tile/pins_release_1_0.tcl``, generated by ``scripts/pin_table.py``
+   * - Sign-off configurations
+     - ``signoff/ttp_tile_1250mhz.toml``, ``signoff/ttp_top_1250mhz.toml`` and their ``_leak``
+       configurations, with the limits ``signoff/ttp_tile_1250mhz.limits.toml`` and
+       ``signoff/ttp_top_1250mhz.limits.toml``
+
+Synthesis takes the grade's period from its constraints and has no other setting of the grade.
+``make signoff`` builds and signs off both grades side by side, and ``SIGNOFF_FLAGS_1125mhz`` and
+``SIGNOFF_FLAGS_1250mhz`` set the flags of one grade alone.
