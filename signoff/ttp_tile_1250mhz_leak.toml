@@ -53,9 +53,7 @@ keep = ["logic", "clock_tree", "pins", "pin_order", "ports", "outline", "placeme
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
 reason = "a Vt swap keeps each cell's place, footprint and pins, so no wire may change"
 
-# Leakage at TT below the grade's closed tile's. The value is release 1.0's closed tile (0.004510 mW) and stands
-# only until the grade's closed tile has its own run.
-# goal: set from the grade's closed sign-off run
+# Leakage at TT below the grade's closed tile's (0.006937 mW in the sign-off run of signoff/ttp_tile_1250mhz.toml)
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.00451
+max = 0.00693
