@@ -12,6 +12,19 @@ ttp_tile,setup_slack_ns,0.046402
 ttp_tile,synth_cells,15375
 ttp_tile,timed_endpoints,13208
 ttp_tile,wire_length_um,110709
+ttp_tile_1250mhz,bench_cycles_per_bin,16
+ttp_tile_1250mhz,cell_area_um2,2720.37
+ttp_tile_1250mhz,core_area_um2,4718.79
+ttp_tile_1250mhz,die_area_um2,4917.31
+ttp_tile_1250mhz,excepted_endpoints,0
+ttp_tile_1250mhz,exceptions,2
+ttp_tile_1250mhz,hold_slack_ns,0.012576
+ttp_tile_1250mhz,period_ns,0.8
+ttp_tile_1250mhz,power_mw,2.31961
+ttp_tile_1250mhz,setup_slack_ns,0.010578
+ttp_tile_1250mhz,synth_cells,15426
+ttp_tile_1250mhz,timed_endpoints,13208
+ttp_tile_1250mhz,wire_length_um,113709
 ttp_tile_leak,bench_cycles_per_bin,16
 ttp_tile_leak,cell_area_um2,2721.5
 ttp_tile_leak,core_area_um2,4718.79
@@ -40,6 +53,21 @@ ttp_top,setup_slack_ns,0.040372
 ttp_top,synth_cells,27336
 ttp_top,timed_endpoints,31151
 ttp_top,wire_length_um,484845
+ttp_top_1250mhz,bench_cycles_per_bin,16
+ttp_top_1250mhz,cell_area_um2,6633.49
+ttp_top_1250mhz,core_area_um2,26140.6
+ttp_top_1250mhz,die_area_um2,72919.2
+ttp_top_1250mhz,excepted_endpoints,136
+ttp_top_1250mhz,exceptions,14
+ttp_top_1250mhz,hold_slack_ns,0.003065
+ttp_top_1250mhz,max_delays_ns,2.445
+ttp_top_1250mhz,multicycles,3
+ttp_top_1250mhz,period_ns,0.8
+ttp_top_1250mhz,power_mw,116.277
+ttp_top_1250mhz,setup_slack_ns,0.017006
+ttp_top_1250mhz,synth_cells,28067
+ttp_top_1250mhz,timed_endpoints,31149
+ttp_top_1250mhz,wire_length_um,491418
 ttp_top_leak,bench_cycles_per_bin,16
 ttp_top_leak,cell_area_um2,6548.93
 ttp_top_leak,core_area_um2,26140.6
