@@ -2,6 +2,35 @@
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# Take every pin from a table where the settings name one
+# The table gives each signal pin's shape as an earlier build placed it, so nothing below runs.
+if {[info exists pin_table]} {
+    proc pin_shape {name layer left bottom right top} {
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pins: the pin table names $name, which the netlist does not have"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
+        $bpin setPlacementStatus PLACED
+    }
+    source $::env(FLOW_DIR)/top/$pin_table
+    set unplaced {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            lappend unplaced [$bterm getName]
+        }
+    }
+    if {[llength $unplaced] > 0} {
+        error "pins: [llength $unplaced] pins are not in the pin table: [lrange $unplaced 0 9]"
+    }
+    puts "pins: [llength [$block getBTerms]] pins from $pin_table"
+    return
+}
 set die [$block getDieArea]
 set die_height_dbu [$die yMax]
 
