@@ -373,6 +373,7 @@ for {set round 1} {$round <= 5} {incr round} {
     set ends [failing_endpoints]
     puts "eco: repair round $round, [llength $ends] endpoints under the margins"
     if {[llength $ends] == 0} break
+    set restored_before $restored
     foreach cell [get_fanin -to $ends -only_cells] {
         if {[get_full_name $cell] eq ""} continue
         set name [db_name $cell]
@@ -380,6 +381,31 @@ for {set round 1} {$round <= 5} {incr round} {
         replace_cell $cell [lindex [dict get $swaps $name] 0]
         dict unset swaps $name
         incr restored
+    }
+    if {$restored > $restored_before} continue
+
+    # Take back swaps beside the failing paths
+    # A swapped cell that loads a net of such a path, or the clock net of its capture register, changes the path
+    # by its pin capacitance without lying on it. This runs only where the fan-in held no swap to take back.
+    set nets {}
+    foreach end $ends {
+        foreach cell [get_fanin -to $end -only_cells] {
+            lappend nets {*}[get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+        }
+        set register [get_cells -quiet -of_objects $end]
+        if {$register ne ""} {
+            lappend nets {*}[get_nets -quiet -of_objects [get_pins -quiet [get_full_name $register]/CLK]]
+        }
+    }
+    foreach net $nets {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set name [db_name $cell]
+            if {![dict exists $swaps $name]} continue
+            replace_cell $cell [lindex [dict get $swaps $name] 0]
+            dict unset swaps $name
+            incr restored
+        }
     }
 }
 if {[llength [failing_endpoints]] > 0} {
