@@ -7,21 +7,25 @@ hardened sector tile ``ttp_tile`` (85.104 × 57.780 µm each), fourteen SRAM mac
 logic, 27,336 synthesized cells of its own (Gila-TTP specification, Levels). The tiles sit in two rows, 2 µm
 inside the south and north edges. Tiles 0 to 3 form the south row (R0) and tiles 7 to 4 the north
 row (MX), so all of them face a 71.384 µm band across the middle of the die, which holds the top
-logic and the memories. The block closes at 1.125 GHz at the slow corner and goes into the chip as
-one macro, with the views listed under Hand-off views.
+logic and the memories. The block is built in two speed grades, closed at 1.125 GHz and at 1.25 GHz
+at the slow corner, and goes into the chip as one macro, with the views listed under Hand-off
+views.
 
 These notes give what you need to place the block, drive its clocks, resets and test ports, feed
 its supplies and time its ports. The function at the ports, the register map and the readout
 protocol are given in the Gila-TTP interface, and the design behind them in the Gila-TTP
 specification.
 
-These notes describe release 1.0: both levels after the leakage ECO, signed off in the run of the
+These notes cover release 1.1, which holds both speed grades. The 1.125 GHz grade is release 1.0's
+partition unchanged, from the same RTL and constraints, so every section but the one on the 1.25 GHz
+grade gives release 1.0's figures: both levels after the leakage ECO, signed off in the run of the
 record "Sign-off of both levels after the leakage ECO" (commit 183caa5). A figure marked with a
 build report comes from the build of that run; a figure marked with another record comes from the
-run of that record in ``runs/``. The leakage ECO changes only cell masters in place and keeps the
-pins, the clock tree, the port registers and the port buffers, so the outline, pins, clocks and
-port budgets equal those of the closed levels (their LEF views and scan chain lists are identical
-in that build).
+run of that record in ``runs/``. The section "The 1.25 GHz grade" gives what differs in the faster
+grade and where its figures come from. The leakage ECO changes only cell masters in place and keeps
+the pins, the clock tree, the port registers and the port buffers, so the outline, pins, clocks and
+port budgets equal those of the closed levels (their LEF views and scan chain lists are identical in
+that build).
 
 
 Outline and pins
@@ -596,6 +600,233 @@ The top's GDS holds the top's cells and the tile's layout, but the two memory ma
 the kit's memories have no layout (build report ``build/eco_flow/ttp_top/final/gds_merge.log``). You
 must supply their layout under those cell names. Their timing views are typical only, so a timing
 figure through them is an estimate, and the block's constraints derate them by 10% rather than 5%.
+
+
+The 1.25 GHz grade
+==================
+
+The block is also built in a second speed grade for a trigger system with a faster clock. The
+1.25 GHz grade is the same RTL closed at a ``core_clk`` period of 800 ps. It has the same function
+and the same cycle behaviour at every port, the same outline, pins, memories, resets and supplies,
+and scan chains on the same ports with the same lengths. What these notes say of release 1.0 holds
+for the grade, except what this section gives.
+
+The figures of this section come from the grade's build of commit 37b19a0 under ``build/1250mhz``:
+the views and the Vt and leakage reports of its leakage ECO (``make GRADE=1250mhz eco-views``), and
+the project's clock, flat timing, layout, Vt and scan input scripts on that ECO build, which all
+passed (``make GRADE=1250mhz eco-checks``). The grade's power and IR drop come from its sign-off
+run.
+
+What changes for you
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.0 (1.125 GHz)
+     - 1.25 GHz grade
+   * - ``core_clk`` in ``func``
+     - 889 ps
+     - 800 ps
+   * - ``axi_clk`` in ``func``
+     - 1,778 ps
+     - 1,600 ps, still divided by two and edge-aligned
+   * - Both clocks in ``shift``, uncertainty, OCV
+     - 5.0 ns, 27 / 8 ps, 5 %
+     - the same
+   * - Clock pin capacitance at SS, ``core_clk`` / ``axi_clk``
+     - 2.6 / 9.3 fF
+     - 2.6 / 8.3 fF
+   * - Outline, pin names, sides, layers and places
+     - 381.888 × 190.944 µm, 916 signal pins
+     - the same (see Pins below)
+   * - Block port budgets
+     - 355 to 890 ps (see Port budgets)
+     - the same in ps
+   * - Port registers from their clock's mean, SS
+     - -12.3 to +12.7 ps
+     - -13.5 to +18.0 ps
+   * - Insertion delay at SS, skew
+     - 494.3 ps, 53.6 ps
+     - 509.1 ps, 41.5 ps
+   * - Reset minimum lengths
+     - 32 ``core_clk`` and 8 ``axi_clk`` cycles
+     - the same cycles (25.6 ns and 12.8 ns)
+   * - Scan chains
+     - 64 chains of up to 560 flops
+     - the same ports, lengths and inverting ends, with other flops in each chain
+   * - ``scan_en`` in test
+     - changes within 2,000 ps after an edge
+     - the same, and only while the clocks run at the shift period
+   * - Static IR-drop share, tile / top
+     - 1.0 % / 2.0 %
+     - 0.5 % / 2.5 %, still 3 % in all
+
+The clock pin capacitances are read from the SS timing models of each build
+(``build/1250mhz/eco_flow/ttp_top/views/ttp_top_ss.lib`` for the grade).
+
+Pins
+----
+
+Every pin of the grade is at release 1.0's place. The grade's abstracts
+(``build/1250mhz/eco_flow/ttp_top/views/ttp_top.lef`` with 918 pins, the 916 signal pins and the
+two supplies, and ``build/1250mhz/eco_flow/ttp_tile/views/ttp_tile.lef`` with 157) are identical to
+release 1.0's. The table under Outline and pins and the supply straps under Supplies therefore hold
+for both grades.
+
+Port budgets
+------------
+
+The budgets under Port budgets hold unchanged in ps, counted from the mean arrival of the port's
+clock, because they are the delays of your links and neighbouring blocks. The paths from
+``scan_in`` keep their second cycle for setup, and the reset pins keep their 445 ps bound. At
+800 ps the block keeps less of each cycle for itself, and its port registers lie within 18.0 ps of
+the mean at SS (see below). Sign-off holds them within 5 % of their clock's period, 40 ps for
+``core_clk`` and 80 ps for ``axi_clk``.
+
+Inside the block the grade splits a path across a tile edge differently from release 1.0, by
+direction, from the 773 ps that remain at 800 ps (Gila-TTP specification, Tile port budgets at
+1.25 GHz). The split is internal. The top's constraints name none, and the top's views do not
+carry it. Only the tile's own views do, which matters if you time a tile alone.
+
+Insertion delay and skew
+------------------------
+
+.. list-table:: Clock arrivals from the pin (ps, midway between early and late)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, mean at the top's registers
+     - 451.8
+     - 338.3
+     - 274.3
+   * - ``core_clk``, top registers, min to max
+     - 436.9 to 469.8
+     - 326.4 to 353.6
+     - 263.9 to 287.6
+   * - ``axi_clk``, mean at its registers
+     - 442.4
+     - 321.1
+     - 250.8
+   * - ``axi_clk``, registers, min to max
+     - 437.8 to 445.3
+     - 318.3 to 323.3
+     - 249.0 to 252.9
+   * - Port registers of both clocks, from their clock's mean
+     - -13.5 to +18.0
+     - -9.8 to +15.2
+     - -7.8 to +13.3
+   * - Memory clock pins, min to max
+     - 462.9 to 475.7
+     - 347.5 to 357.5
+     - 280.8 to 290.5
+   * - Tile registers, min to max
+     - 434.2 to 445.6
+     - 328.4 to 338.0
+     - 269.0 to 278.3
+   * - Insertion delay (latest late arrival at a register or memory)
+     - 509.1
+     - 382.1
+     - 309.9
+   * - Skew over the registers and memories of both clocks
+     - 41.5
+     - 39.2
+     - 41.5
+
+The figures come from the project's clock script on the flat netlists of the grade's top and
+eight tiles after the ECO, with each copy's parasitics, in ``func`` (build reports
+``build/1250mhz/eco_flow/checks/clocks/ttp_top/func_SS``, ``func_TT`` and ``func_FF``, with every
+sink's arrival in ``sinks.tsv``). The shift mode has the same arrivals. These notes quote no
+mean arrival from the grade's sign-off clock check. The latest arrival is at a history memory of
+column 1, and the insertion delay keeps the 595 ps limit and misses the 450 ps target as in
+release 1.0. Within a tile the skew is 8.8 ps at SS and 7.5 ps at TT and FF. The ``axi_clk``
+registers clock about 9 ps before the ``core_clk`` mean at SS, against 26 ps in release 1.0.
+
+Scan chains
+-----------
+
+The grade's scan chain lists (``build/1250mhz/eco_flow/ttp_top/views/scan_chains.txt`` and
+``build/1250mhz/eco_flow/ttp_tile/views/scan_chains.txt``) keep release 1.0's chains. The top has
+the same 64 chains on the same ``scan_in`` and ``scan_out`` ports, each with the same length and
+the same inverting end, 32,870 flops in all, and each tile's six chains sit at the same places in
+top chains 0 to 47. The chains are stitched by location after the grade's own placement, so the
+flops in each chain and their order differ from release 1.0's. Generate the test patterns of each
+grade from its own lists.
+
+Scan enable
+-----------
+
+The grade's layout times the paths from ``scan_en`` to the SE pins of the scan flops and to the
+tiles' ``scan_en`` pins over four ``core_clk`` cycles (3,200 ps), with hold on the launching edge
+(Gila-TTP specification, Scan enable at 1.25 GHz). This is a requirement on your test controller.
+It must change ``scan_en`` only while both clocks run at the 5.0 ns shift period, within 2,000 ps
+after an edge, and it must run the capture cycles at the shift period as well. The relation does
+not hold for a capture at the functional period. Sign-off and the views hold ``scan_en`` at 0 in
+``func`` and at 1 in ``shift``, so the views do not show the relation.
+
+Static IR drop and power
+------------------------
+
+The grade shares the specification's 3 % of static drop as 0.5 % to the tile and 2.5 % to the top.
+The drop that the grade's sign-off measured on each level is @@POWER_GRADE@@.
+
+The block's power on the bench's workload at TT, 0.7 V and 1.25 GHz is @@POWER_GRADE@@.
+
+The project's leakage script, which runs with the timer's default activity, gives the change of the
+grade's ECO (build reports ``build/1250mhz/eco_flow/ttp_tile/views/ttp_tile_vt_leakage.txt`` and
+``build/1250mhz/eco_flow/ttp_top/views/ttp_top_vt_leakage.txt``). After the ECO, SLVT is 0.2 % and
+RVT 97.1 % of the tile's cells, and 4.1 % and 86.8 % of the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - Before the ECO (µW)
+     - After (µW)
+     - Change
+   * - One tile's cells
+     - 5.771
+     - 3.381
+     - -41.4%
+   * - Top cells
+     - 72.454
+     - 32.204
+     - -55.6%
+   * - Memories (estimate, typical-only models)
+     - 1,804.6
+     - 1,804.6
+     - 0
+   * - Block, eight tiles, top and memories
+     - 1,923.2
+     - 1,863.9
+     - -3.1%
+
+Hand-off views
+--------------
+
+``make GRADE=1250mhz eco eco-views`` writes the grade's views into
+``build/1250mhz/eco_flow/ttp_tile/views`` and ``build/1250mhz/eco_flow/ttp_top/views``. Each folder
+holds the same set as release 1.0's, with the same file names: GDS, LEF, netlist, SPEF, the
+``func`` and ``shift`` SDCs, the SS, TT and FF Liberty models, the scan chain list and the Vt and
+leakage report. The SDCs carry the grade's periods of 800 ps and 1,600 ps. The closed levels keep
+views of the same form under ``build/1250mhz/flow/LEVEL/views``, without the Vt and leakage report.
+
+As in release 1.0, the top's GDS leaves the two memory masters as empty cells at their 14 places
+(build report ``build/1250mhz/eco_flow/ttp_top/final/gds_merge.log``), and you must supply their
+layout. With the ideal input edge of the view sessions, one input shows negative hold slack at its
+port register, ``accept_bin[10]`` at ``u_accept.request_bin[10]``, -5.0 ps at SS and -4.9 ps at TT
+(build reports ``build/1250mhz/eco_flow/ttp_top/views/logs/hold_ss.rpt`` and ``hold_tt.rpt``). The
+project's flat timing puts the ``BUFx4_ASAP7_75t_R`` driver on the inputs and reads +2.9 ps at SS
+and +6.0 ps at FF on that path, the block's worst hold in ``func``, with +8.9 ps of setup at SS
+(build reports ``build/1250mhz/eco_flow/checks/flat/func_SS`` and ``func_FF``). Time the accept and
+hodoscope inputs on the views with your real driver.
 
 
 Open items

@@ -1108,7 +1108,8 @@ without changing the integration:
 - the floorplan: the die of 381.888 × 190.944 µm, the band and its columns, the tile outline of
   85.104 × 57.780 µm (4,917.3 µm²) with the core fixed at 1,556 sites by 208 rows, and the channels
 - every pin position, at the top and on the tile (the tile takes release 1.0's pin table)
-- the scan structure: chains, their lengths and their order
+- the scan structure: the chains, their ports, lengths and inverting ends (the flops in each chain
+  and their order follow the grade's placement, since the chains are stitched by location)
 - the block port budgets in ps, because they are the delays of the links and the neighbouring
   blocks, not a share of the period
 - the insertion delay limit (595 ps) and the skew limits (100 ps block-wide, 80 ps in a tile)
@@ -1224,9 +1225,10 @@ and that enable is checked at the gate's own clock pin, about 130 ps ahead of th
 No split of 773 ps can carry ``sum_valid`` as laid out in release 1.0, because the path needs
 794 ps. It is given as much of the path as the tile can spare, and the top must take at least
 44 ps off its side. The grade's top closure does so. Flat timing at 800 ps of the grade's closed
-levels before the ECO reads +105.6 ps on ``sum_valid`` (tile 4 to the window gate's copy in
-column 3), in place of the -21.0 ps above, and +101.0 ps into the tiles (record: closure of the
-1.25 GHz grade by group). The minimums stay at 0 ps, because hold does not depend on the period.
+levels before the ECO reads +94.5 ps on ``sum_valid`` (tile 3 to the window gate's copy in
+column 0), in place of the -21.0 ps above, and +82.7 ps into the tiles (build report
+``build/1250mhz/checks/flat/func_SS``). The minimums stay at 0 ps, because hold does not depend on
+the period.
 
 The top's constraints name no tile split. The top times every path to and from a tile through the
 tile's timing model, whose arcs hold the tile's own delays and not its budget. The split is
@@ -1271,7 +1273,7 @@ the paths must settle in 2,755 ps from the top's pin and in 2,635 ps from the ti
 
 The relation holds only if you drive ``scan_en`` as stated: change it only while the clocks run at
 the shift period, within 2,000 ps after an edge, and capture at the shift period. The routed
-netlists show that ``scan_en`` reaches nothing but SE pins (3,271 in the tile, 6,847 at the top)
+netlists show that ``scan_en`` reaches nothing but SE pins (3,271 in the tile, 6,846 at the top)
 and the eight tiles' ``scan_en`` pins, so the relation covers no functional path.
 
 Repair and ECO margins
@@ -1319,12 +1321,12 @@ meets the mix and has room to recover leakage.
    * - ``ttp_top``
      - at most 15 %
      - at most 30 %
-     - 10.5 % / 24.7 %
-     - 4.4 % / 13.6 %
+     - 10.3 % / 24.2 %
+     - 4.1 % / 13.2 %
 
-The shares count standard cells without taps, fill, decap and ties (record: closure of the
-1.25 GHz grade by group). RVT is 94.5 % of the tile and 75.3 % of the top when closed, and 97.1 %
-and 86.4 % after the ECO.
+The shares count standard cells without taps, fill, decap and ties (build reports
+``build/1250mhz/eco_flow/LEVEL/views/LEVEL_vt_leakage.txt``). RVT is 94.5 % of the tile and
+75.8 % of the top when closed, and 97.1 % and 86.8 % after the ECO.
 
 Leakage and its activity
 ------------------------
@@ -1349,11 +1351,11 @@ when they come from the same activity.
      - 5.771
      - 3.381
    * - ``ttp_top`` cells
-     - 73.845
-     - 34.313
+     - 72.454
+     - 32.204
    * - Partition, with the memories' estimate and eight tiles
-     - 1,924.6
-     - 1,866.0
+     - 1,923.2
+     - 1,863.9
 
 Selecting the grade
 -------------------
