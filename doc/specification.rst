@@ -1107,7 +1107,7 @@ without changing the integration:
 - the memories, their wrappers and their placement
 - the floorplan: the die of 381.888 × 190.944 µm, the band and its columns, the tile outline of
   85.104 × 57.780 µm (4,917.3 µm²) with the core fixed at 1,556 sites by 208 rows, and the channels
-- every pin position, at the top and on the tile (the tile takes release 1.0's pin table)
+- every pin position, at the top and on the tile (both levels take release 1.0's pins from a table)
 - the scan structure: the chains, their ports, lengths and inverting ends (the flops in each chain
   and their order follow the grade's placement, since the chains are stitched by location)
 - the block port budgets in ps, because they are the delays of the links and the neighbouring

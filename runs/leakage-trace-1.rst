@@ -13,9 +13,9 @@ each state by the pin duties it is given. Nothing is left unexplained beyond 0.0
 Runs
 ----
 
-Every run read the build of the release run, kept under ``/var/cache/gila-ttp/release9`` (the
+Every run read the build of the release run, kept in a cache folder outside the repository (the
 closed levels in ``flow``, the ECO levels in ``eco_flow`` and sign-off's run folders in
-``signoff``). The working scripts and their output are in ``build/h_leak``. Each session ran in the
+``signoff``). The working scripts and their output stayed in a work folder. Each session ran in the
 layout tool at 4 threads, in the way the project's checks start it, on the level's netlist and
 extracted parasitics at TT.
 
