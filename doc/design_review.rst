@@ -278,7 +278,7 @@ The plan's section on the 1.25 GHz speed grade was reviewed before the grade's d
 the requirements, the plan, the grade's limits and release 1.0's constraints, records and routed
 path reports. The ids S1 to S3 in this table are the speed grade review's own and are not the
 cases of the second review above. Each case is covered by the runs named, whose records give the
-verdict.
+verdicts summed up in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +306,10 @@ verdict.
      - Flat timing at 800 ps of the grade's closed levels (record: sign-off of the 1.25 GHz
        grade's closed levels), sign-off of both levels of the grade
        (``signoff/ttp_tile_1250mhz.toml``, ``signoff/ttp_top_1250mhz.toml``)
-     - covered by the runs named
+     - Flat timing at 800 ps of the grade's closed levels passes, with +82.7 ps into the tiles and
+       +94.5 ps on ``sum_valid`` (record: closure of the 1.25 GHz grade by group). The closed tile
+       signs off; the closed top signed off before its pins were put back at release 1.0's places,
+       and the rebuilt top's slack check passes while its whole run is still to be made. Open.
    * - S2
      - The plan kept release 1.0's recorded figures and also changed the RTL that made them. A
        parallel-prefix accumulator removes the tile's worst path (+46.4 ps in sign-off), the next
@@ -320,7 +323,8 @@ verdict.
        1.125 GHz grade is signed off again as release 1.1, and release 1.0 is rebuilt from its
        commit.
      - ``make signoff`` of both grades (record: release 1.1)
-     - covered by the runs named
+     - In the run of release 1.1, ``ttp_tile_leak`` and ``ttp_top_leak`` passed with their record
+       compared, and the 1.125 GHz layouts rebuild bit for bit. No RTL change was needed. Closed.
    * - S3
      - The closure plan named only the adders and the multipliers. Every path of release 1.0 with
        less than 89 ps of slack fails at 800 ps. The tile's window update (+62.1 ps) and its
@@ -335,4 +339,5 @@ verdict.
      - Release 1.0's endpoints by group (record: release 1.0 setup endpoints by cause, for the
        1.25 GHz grade), the grade's closure by group (record: closure of the 1.25 GHz grade by
        group)
-     - covered by the runs named
+     - Every group closes at 800 ps with the grade's settings (record: closure of the 1.25 GHz grade
+       by group). Closed.
