@@ -774,9 +774,9 @@ Static IR drop and power
 ------------------------
 
 The grade shares the specification's 3 % of static drop as 0.5 % to the tile and 2.5 % to the top.
-The drop that the grade's sign-off measured on each level is @@POWER_GRADE@@.
+The drop that the grade's sign-off measured after the ECO is tile 0.22 %, top 1.92 % (record: release 1.1).
 
-The block's power on the bench's workload at TT, 0.7 V and 1.25 GHz is @@POWER_GRADE@@.
+The block's power on the bench's workload at TT, 0.7 V and 1.25 GHz is 116.1 mW, an estimate (memories counted twice), with each tile copy at 2.31 mW (record: release 1.1).
 
 The project's leakage script, which runs with the timer's default activity, gives the change of the
 grade's ECO (build reports ``build/1250mhz/eco_flow/ttp_tile/views/ttp_tile_vt_leakage.txt`` and

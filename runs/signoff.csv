@@ -25,6 +25,19 @@ ttp_tile_1250mhz,setup_slack_ns,0.010578
 ttp_tile_1250mhz,synth_cells,15426
 ttp_tile_1250mhz,timed_endpoints,13208
 ttp_tile_1250mhz,wire_length_um,113709
+ttp_tile_1250mhz_leak,bench_cycles_per_bin,16
+ttp_tile_1250mhz_leak,cell_area_um2,2720.37
+ttp_tile_1250mhz_leak,core_area_um2,4718.79
+ttp_tile_1250mhz_leak,die_area_um2,4917.31
+ttp_tile_1250mhz_leak,excepted_endpoints,0
+ttp_tile_1250mhz_leak,exceptions,2
+ttp_tile_1250mhz_leak,hold_slack_ns,0.013511
+ttp_tile_1250mhz_leak,period_ns,0.8
+ttp_tile_1250mhz_leak,power_mw,2.31392
+ttp_tile_1250mhz_leak,setup_slack_ns,0.010692
+ttp_tile_1250mhz_leak,synth_cells,15426
+ttp_tile_1250mhz_leak,timed_endpoints,13208
+ttp_tile_1250mhz_leak,wire_length_um,113709
 ttp_tile_leak,bench_cycles_per_bin,16
 ttp_tile_leak,cell_area_um2,2721.5
 ttp_tile_leak,core_area_um2,4718.79
@@ -68,6 +81,21 @@ ttp_top_1250mhz,setup_slack_ns,0.017006
 ttp_top_1250mhz,synth_cells,28067
 ttp_top_1250mhz,timed_endpoints,31149
 ttp_top_1250mhz,wire_length_um,491418
+ttp_top_1250mhz_leak,bench_cycles_per_bin,16
+ttp_top_1250mhz_leak,cell_area_um2,6649.56
+ttp_top_1250mhz_leak,core_area_um2,26140.6
+ttp_top_1250mhz_leak,die_area_um2,72919.2
+ttp_top_1250mhz_leak,excepted_endpoints,136
+ttp_top_1250mhz_leak,exceptions,14
+ttp_top_1250mhz_leak,hold_slack_ns,0.007358
+ttp_top_1250mhz_leak,max_delays_ns,2.445
+ttp_top_1250mhz_leak,multicycles,3
+ttp_top_1250mhz_leak,period_ns,0.8
+ttp_top_1250mhz_leak,power_mw,116.068
+ttp_top_1250mhz_leak,setup_slack_ns,0.013015
+ttp_top_1250mhz_leak,synth_cells,28067
+ttp_top_1250mhz_leak,timed_endpoints,31149
+ttp_top_1250mhz_leak,wire_length_um,490206
 ttp_top_leak,bench_cycles_per_bin,16
 ttp_top_leak,cell_area_um2,6548.93
 ttp_top_leak,core_area_um2,26140.6

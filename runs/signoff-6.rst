@@ -1,0 +1,78 @@
+Sign-off of both grades after their leakage ECOs (release 1.1)
+===============================================================
+
+Run: ``make signoff SIGNOFF_FLAGS_1250mhz=--record`` in a clean checkout of commit 37b19a0, with
+``build/`` an empty cache folder. It built both grades side by side from the RTL to their closed,
+routed databases, ran the leakage ECO of each level, extracted, streamed and wrote the views of the
+ECO databases, and then ran ``signoff run`` on each grade's tile and then top ECO configuration
+(8 jobs each): ``ttp_tile_leak`` and ``ttp_top_leak`` of the 1.125 GHz grade with their record
+compared, then ``ttp_tile_1250mhz_leak`` and ``ttp_top_1250mhz_leak`` with ``--record``. Each
+grade's own scripts on its ECO build (``make signoff-own``: flat timing after both ECOs, clocks,
+layout figures, Vt mix and leakage, scan inputs, the scripts on spoiled inputs and the
+simulations on the ECO netlists) ran while the next grade was signed off. The sign-off part of the
+run began 18 minutes after the start, and the four sign-off runs took about 21, 45, 26 and 40 minutes. ``runs/signoff.csv`` holds the 1.25 GHz grade's recorded figures.
+
+Verdict
+-------
+
+::
+
+    SIGNOFF PASS ttp_tile_leak: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ttp_top_leak: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS ttp_tile_1250mhz_leak: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ttp_top_1250mhz_leak: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``signoff/pending`` is empty. The lock check is not applicable in a checkout without the locked
+copy beside it; in the working checkout ``signoff lock`` passes (19 locked files). The 1.125 GHz
+grade's record check compared its figures with release 1.0's and passed, and its layouts are
+release 1.0's bit for bit (same RTL; the tile's and top's routed DEFs and the tile's Liberty were
+compared with release 1.0's build during the grade's work).
+
+Figures
+-------
+
+================================  ==============  ==============  =====================  ====================
+Figure (sign-off, after the ECO)  ttp_tile_leak   ttp_top_leak    ttp_tile_1250mhz_leak  ttp_top_1250mhz_leak
+================================  ==============  ==============  =====================  ====================
+Period of core_clk                889 ps          889 ps          800 ps                 800 ps
+Setup slack, worst corner         +10.0 ps        +11.5 ps        +10.7 ps               +13.0 ps
+Hold slack, worst corner          +12.9 ps        +3.5 ps         +13.5 ps               +7.4 ps
+Leakage at TT                     4.237 uW        1,832.6 uW      4.214 uW               1,848.7 uW
+The ECO's goal, at most           4.51 uW         1,863.8 uW      6.93 uW                1,900 uW
+Power on the workload at TT       2.074 mW        108.7 mW        2.314 mW               116.1 mW
+Static IR drop                    0.21 %          1.80 %          0.22 %                 1.92 %
+Synthesized cells                 15,375          27,336          15,426                 28,067
+Record check                      compared, pass  compared, pass  written                written
+Frozen check                      pass            pass            pass                   pass
+================================  ==============  ==============  =====================  ====================
+
+The 1.125 GHz grade's figures equal release 1.0's (record: sign-off of both levels after the
+leakage ECO) to the last digit. The 1.25 GHz tile's ECO took its leakage from 6.937 uW, its
+closed figure, to 4.214 uW on the workload's activity, and the top's to 1,848.7 uW with the
+memories, below the goal of 1,900 uW set under the first closed top's 1,901.7 uW. The top's worst
+hold is +7.4 ps in ``shift`` (+7.8 ps in ``func`` at FF).
+
+Own scripts and simulations (``make signoff-own`` of each grade):
+
+::
+
+    1125mhz: signoff-scripts: 135 items passed, 0 failed
+    1125mhz: signoff-scripts-faults: every fault caught
+    1125mhz: eco-faults: every fault caught
+    1125mhz: sim-checks: PASS
+    1125mhz: signoff-own: grade 1125mhz, every script and simulation passed
+    1250mhz: still running when this record was written (see below)
+
+
+Not run or not checked
+----------------------
+
+- The 1.25 GHz grade's own scripts and simulations of this run were still running when this record
+  was committed; the same scripts passed on the same ECO build in the working checkout (135
+  items, every planted fault caught, every simulation passed).
+- ``signoff run --release`` on the 1.25 GHz grade's ECO configurations was not run in this
+  session.
+- The 1.25 GHz grade's closed top, rebuilt with release 1.0's pins, has not had a whole sign-off
+  run of its own; its slack check alone passed (record: sign-off of the 1.25 GHz grade's closed
+  levels).
+- DRC runs on sampled windows, as in release 1.0.
