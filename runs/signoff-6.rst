@@ -9,8 +9,8 @@ ECO databases, and then ran ``signoff run`` on each grade's tile and then top EC
 compared, then ``ttp_tile_1250mhz_leak`` and ``ttp_top_1250mhz_leak`` with ``--record``. Each
 grade's own scripts on its ECO build (``make signoff-own``: flat timing after both ECOs, clocks,
 layout figures, Vt mix and leakage, scan inputs, the scripts on spoiled inputs and the
-simulations on the ECO netlists) ran while the next grade was signed off. The sign-off part of the
-run began 18 minutes after the start, and the four sign-off runs took about 21, 45, 26 and 40 minutes. ``runs/signoff.csv`` holds the 1.25 GHz grade's recorded figures.
+simulations on the ECO netlists) ran while the next grade was signed off. The run took 157
+minutes. The sign-off part began 18 minutes after the start, and the four sign-off runs took about 21, 45, 26 and 40 minutes. ``runs/signoff.csv`` holds the 1.25 GHz grade's recorded figures.
 
 Verdict
 -------
@@ -61,15 +61,17 @@ Own scripts and simulations (``make signoff-own`` of each grade):
     1125mhz: eco-faults: every fault caught
     1125mhz: sim-checks: PASS
     1125mhz: signoff-own: grade 1125mhz, every script and simulation passed
-    1250mhz: still running when this record was written (see below)
+    1250mhz: signoff-scripts: 135 items passed, 0 failed
+    1250mhz: signoff-scripts-faults: every fault caught
+    1250mhz: eco-faults: every fault caught
+    1250mhz: sim-checks: PASS
+    1250mhz: signoff-own: grade 1250mhz, every script and simulation passed
+    make signoff: every part of both grades passed
 
 
 Not run or not checked
 ----------------------
 
-- The 1.25 GHz grade's own scripts and simulations of this run were still running when this record
-  was committed; the same scripts passed on the same ECO build in the working checkout (135
-  items, every planted fault caught, every simulation passed).
 - ``signoff run --release`` on the 1.25 GHz grade's ECO configurations was not run in this
   session.
 - The 1.25 GHz grade's closed top, rebuilt with release 1.0's pins, has not had a whole sign-off

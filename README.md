@@ -20,12 +20,14 @@ history memories and the two weight memories. `runs/ttp_top_placed.png` is the f
 ## Status
 
 **Release 1.1.** Both speed grades are signed off after their leakage ECOs. One `make signoff`
-run from a clean checkout of commit 02d3ddd rebuilt both grades from the RTL to their closed,
+run from a clean checkout of commit 37b19a0 rebuilt both grades from the RTL to their closed,
 routed databases, ran the leakage ECO of each level and wrote the views, and gave `SIGNOFF PASS`
 for `ttp_tile_leak` and `ttp_top_leak` (the 1.125 GHz grade, with its record compared) and for
 `ttp_tile_1250mhz_leak` and `ttp_top_1250mhz_leak` (the 1.25 GHz grade); every script, planted
-fault and simulation of both grades passed (runs/signoff-6.rst). The 1.25 GHz
-grade's closed levels before the ECO were signed off in a run of their own (runs/signoff-5.rst).
+fault and simulation of both grades passed (runs/signoff-6.rst). Of the 1.25 GHz grade's closed
+levels before the ECO, the tile and a first top were signed off in a run of their own
+(runs/signoff-5.rst); the top was then rebuilt with release 1.0's pins, and its closed run is
+still open (see Open items).
 `signoff/pending` is empty.
 
 The RTL is unchanged since release 1.0, so the 1.125 GHz grade of release 1.1 is release 1.0's
@@ -39,7 +41,7 @@ report of the 1.25 GHz grade needed an RTL change: the grade's settings closed e
 later RTL change needs a reason from a report, a review finding or a failing test, and would have
 to be signed off again at both grades.
 
-Every figure below comes from the run of release 1.1 at commit 02d3ddd (runs/signoff-6.rst)
+Every figure below comes from the run of release 1.1 at commit 37b19a0 (runs/signoff-6.rst)
 unless the last column names another record. The ECO changes only cell masters in place, so the
 clock, area, layout and function figures equal those of the closed levels.
 
