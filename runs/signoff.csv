@@ -67,20 +67,20 @@ ttp_top,synth_cells,27336
 ttp_top,timed_endpoints,31151
 ttp_top,wire_length_um,484845
 ttp_top_1250mhz,bench_cycles_per_bin,16
-ttp_top_1250mhz,cell_area_um2,6633.49
+ttp_top_1250mhz,cell_area_um2,6649.56
 ttp_top_1250mhz,core_area_um2,26140.6
 ttp_top_1250mhz,die_area_um2,72919.2
 ttp_top_1250mhz,excepted_endpoints,136
 ttp_top_1250mhz,exceptions,14
-ttp_top_1250mhz,hold_slack_ns,0.003065
+ttp_top_1250mhz,hold_slack_ns,0.00624
 ttp_top_1250mhz,max_delays_ns,2.445
 ttp_top_1250mhz,multicycles,3
 ttp_top_1250mhz,period_ns,0.8
-ttp_top_1250mhz,power_mw,116.277
-ttp_top_1250mhz,setup_slack_ns,0.017006
+ttp_top_1250mhz,power_mw,116.177
+ttp_top_1250mhz,setup_slack_ns,0.013952
 ttp_top_1250mhz,synth_cells,28067
 ttp_top_1250mhz,timed_endpoints,31149
-ttp_top_1250mhz,wire_length_um,491418
+ttp_top_1250mhz,wire_length_um,490206
 ttp_top_1250mhz_leak,bench_cycles_per_bin,16
 ttp_top_1250mhz_leak,cell_area_um2,6649.56
 ttp_top_1250mhz_leak,core_area_um2,26140.6

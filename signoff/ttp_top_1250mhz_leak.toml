@@ -72,8 +72,8 @@ keep = ["logic", "clock_tree", "pins", "pin_order", "ports", "outline", "placeme
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "a Vt swap keeps each cell's place, footprint and pins, so no wire may change"
 
-# Leakage at TT below the grade's closed top's, memories included: 1.9017 mW in the sign-off run of
+# Leakage at TT below the grade's closed top's, memories included: 1.8993 mW in the sign-off run of
 # signoff/ttp_top_1250mhz.toml, with the cells' leakage some 0.1 mW of it
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.9
+max = 1.8993
