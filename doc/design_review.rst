@@ -307,9 +307,9 @@ verdicts summed up in the last column.
        grade's closed levels), sign-off of both levels of the grade
        (``signoff/ttp_tile_1250mhz.toml``, ``signoff/ttp_top_1250mhz.toml``)
      - Flat timing at 800 ps of the grade's closed levels passes, with +82.7 ps into the tiles and
-       +94.5 ps on ``sum_valid`` (record: closure of the 1.25 GHz grade by group). The closed tile
-       signs off; the closed top signed off before its pins were put back at release 1.0's places,
-       and the rebuilt top's slack check passes while its whole run is still to be made. Open.
+       +94.5 ps on ``sum_valid``. The closed tile and the closed top, rebuilt with release 1.0's
+       pins, sign off with +10.6 ps and +14.0 ps of setup at SS (record: sign-off of the 1.25 GHz
+       grade's closed levels). Closed.
    * - S2
      - The plan kept release 1.0's recorded figures and also changed the RTL that made them. A
        parallel-prefix accumulator removes the tile's worst path (+46.4 ps in sign-off), the next

@@ -1,21 +1,25 @@
 Sign-off of the 1.25 GHz grade's closed levels
 ==============================================
 
-Run: ``make GRADE=1250mhz signoff-closed SIGNOFF_FLAGS=--record`` in the checkout of commit af7e581.
-It ran ``signoff run signoff/ttp_tile_1250mhz.toml -j 8 --record`` and then ``signoff run
+Runs: ``signoff run signoff/ttp_tile_1250mhz.toml -j 8 --record`` and ``signoff run
 signoff/ttp_top_1250mhz.toml -j 8 --record`` on the grade's closed, routed levels before the
 leakage ECO, the databases in ``build/1250mhz/flow`` of record "Closure of the 1.25 GHz grade by
-group". They were built with the grade's files of commit 5ec8be3, and the later commits change no
-input of that build. The tile took 29 minutes, the top 48. The recorded figures were committed in 3bac639, and
-the leakage goals of the grade's two ECO configurations are set from this run's leakage figures.
+group".
 
-The top signed off here is the grade's first closed top, whose side pins the flow placed. 485 of
-its 916 signal pins lay elsewhere than in release 1.0, so the top was then rebuilt with release
-1.0's pin shapes from a table (commit 02d3ddd, record "Closure of the 1.25 GHz grade by group").
-That rebuilt top is the one the ECO and release 1.1 start from. Its closed sign-off has not been
-run again yet; sign-off's slack check alone (``signoff run signoff/ttp_top_1250mhz.toml --only
-slack``) passed on it with setup +14.0 ps and hold +6.2 ps. The tile's run below stands, since the
-tile did not change. The top's figures below are those of the first closed top.
+- The tile ran in ``make GRADE=1250mhz signoff-closed SIGNOFF_FLAGS=--record`` in the checkout of
+  commit af7e581, on the tile built with the grade's files of commit 5ec8be3 (29 minutes, figures
+  committed in 3bac639). No later commit changes an input of the tile.
+- The top ran alone in the checkout of commit 0032909 on the top rebuilt with release 1.0's pin
+  shapes from a table (commit 02d3ddd), the one the ECO and release 1.1 start from. The build's
+  inputs are those of the release 1.1 run at commit 37b19a0. It took 49 minutes and read the
+  tile's report of the run above. Its figures were committed in 6824ff2.
+
+The grade's first closed top, whose side pins the flow placed, had passed the same configuration
+in the tile's run (SIGNOFF PASS, 29 passed, setup +17.0 ps, hold +3.1 ps at FF, leakage
+1,901.7 uW). 485 of its 916 signal pins lay elsewhere than in release 1.0, so it was replaced,
+and every top figure below is the rebuilt top's. The leakage goals of the grade's two ECO
+configurations lie under this record's leakage figures: 0.00693 mW for the tile and 1.8993 mW for
+the top. The top's goal was 1.9 mW until the rebuilt top read 1.8993 mW.
 
 Release 1.0's closed levels were signed off at 889 ps in the run of record "Closure sign-off of
 both levels". The grade signs off the same RTL at 800 ps under its own locked limits, with its own
@@ -27,8 +31,8 @@ Verdict
 ::
 
     SIGNOFF PASS ttp_tile_1250mhz: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS ttp_top_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     signoff-closed: both levels of grade 1250mhz passed
+    SIGNOFF PASS ttp_top_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Items passed in each check :
 
@@ -72,10 +76,10 @@ level under ``build/signoff/``:
     FF hold   +12.6 ps  u_sum.partial_close               -> u_sum.g_window[3].history[4][2] (SI)
 
     ttp_top_1250mhz
-    SS setup  +17.0 ps  u_classifier.u_perceptron.operand[11][2] -> u_classifier.u_perceptron.product[11][14]
-    SS hold   +19.2 ps  accept_bin[5] (input port)        -> u_accept.request_bin[5]
-    FF setup +144.5 ps  accept_bin[14] (input port)       -> u_accept.request_bin[14]
-    FF hold    +3.1 ps  hodo_valid (input port)           -> u_classifier.u_hodo.word_valid
+    SS setup  +14.0 ps  u_classifier.u_perceptron.operand[11][2] -> u_classifier.u_perceptron.product[11][14]
+    SS hold    +7.4 ps  accept_bin[10] (input port)       -> u_accept.request_bin[10]
+    FF setup +132.9 ps  accept_bin[13] (input port)       -> u_accept.request_bin[13]
+    FF hold    +6.2 ps  u_axi.req_wdata[4] (axi_clk)      -> u_config.bus_wdata[4] (core_clk)
 
 The tile's worst setup is on its hit code inputs, which keep 208 ps inside the tile after the
 565 ps that the grade gives the top (Gila-TTP specification, Tile port budgets at 1.25 GHz). The
@@ -85,12 +89,12 @@ on release 1.0's layout. ``hit_code[47]`` follows at +10.9 ps. The tile's hold a
 a scan path into the SI pin of a window history register.
 
 The top's worst setup is a perceptron product, launched from column 2's register tree and captured
-behind the product clock gate, 2 ps above the top's 15 ps repair margin. It touches no memory, so
-it is not an estimate. The top's hold at FF is thin on the ``hodo_valid`` input, +3.1 ps, as
-release 1.0's +3.5 ps on the hit inputs was. Its capture flop clocks 47 ps after the reference
-register of the input delay (``u_classifier.u_perceptron.row_data[105]``), and the path carries
-three hold buffers. The next are ``hit_o6_code[14]`` and ``hit_o6_code[6]`` at +5.9 and
-+6.1 ps.
+behind the product clock gate, 1 ps under the top's 15 ps repair margin. It touches no memory, so
+it is not an estimate. The hodoscope word inputs follow at +15.2 ps (``hodo_word[1]``). The top's
+hold at FF is +6.2 ps on the AXI write data into the configuration bus, from an ``axi_clk``
+register to a ``core_clk`` one, which carries two hold buffers; ``accept_bin[10]`` follows at
++7.8 ps. At SS the worst hold is that input, +7.4 ps, which the flow's two-corner session read at
+-1.9 ps. Both hold figures are thin, as release 1.0's +3.5 ps on the hit inputs was.
 
 Figures
 -------
@@ -98,21 +102,21 @@ Figures
 =========================================  ========================  ==========================
 Figure (sign-off)                          ttp_tile_1250mhz          ttp_top_1250mhz
 =========================================  ========================  ==========================
-Setup slack, func, SS / TT / FF            +10.6 / +81.6 / +113.7    +17.0 / +109.9 / +144.5
-Hold slack, func and shift, SS / TT / FF   +36.2 / +22.6 / +12.6     +19.2 / +16.3 / +3.1
-Setup slack, shift, SS                     +2,775.6 ps               +1,906.1 ps
-Clock latency (mean, SS)                   162.7 ps                  456.3 ps, ``axi_clk`` 440.0
-Clock skew                                 8.3 ps                    39.6 ps
-Port registers from the mean, SS           3.1 ps (limit 40)         18.1 ps (40), ``axi_clk``
-                                                                     3.5 ps (80)
-Clock-pin slew at TT                       34.5 ps                   26.3 ps
+Setup slack, func, SS / TT / FF            +10.6 / +81.6 / +113.7    +14.0 / +102.7 / +132.9
+Hold slack, func and shift, SS / TT / FF   +36.2 / +22.6 / +12.6     +7.4 / +7.7 / +6.2
+Setup slack, shift, SS                     +2,775.6 ps               +1,910.9 ps
+Clock latency (mean, SS)                   162.7 ps                  457.6 ps, ``axi_clk`` 444.4
+Clock skew                                 8.3 ps                    32.9 ps
+Port registers from the mean, SS           3.1 ps (limit 40)         17.9 ps (40), ``axi_clk``
+                                                                     2.5 ps (80)
+Clock-pin slew at TT                       34.5 ps                   26.7 ps
 IR drop, VDD / VSS                         0.21 % / 0.22 % (0.5)     1.73 % / 1.92 % (2.5)
-Power (workload run, TT)                   2.32 mW                   116.28 mW
-Leakage (power check, TT)                  6.94 uW                   1,901.7 uW
+Power (workload run, TT)                   2.32 mW                   116.18 mW
+Leakage (power check, TT)                  6.94 uW                   1,899.3 uW
 Die area                                   4,917.3 um2               72,919.2 um2
-Cell area (no fill), utilization           2,720.4 um2, 58.1 %       6,633.5 um2
+Cell area (no fill), utilization           2,720.4 um2, 58.1 %       6,649.6 um2
 Synthesized cells (registers)              15,426 (3,261)            28,067 (6,782)
-Wire length, router violations             113,709 um, 0             491,418 um, 0
+Wire length, router violations             113,709 um, 0             490,206 um, 0
 DRC markers judged                         0                         0
 Coverage, lines / branches                 100 % / 100 %             99.8 % / 99.4 %
 Mutants caught, all / control              30 of 30 / 20 of 20       29 of 30 / 18 of 20
@@ -124,14 +128,14 @@ The slack figures are in ps. The tile's die is 85.104 x 57.780 um and the top's 
 (``clkbuf_leaf_30_core_clk`` on VSS, 1.56 mV) and that of the top at weight memory A
 (``u_classifier.u_perceptron.u_weights_a.u_macro``, 13.4 mV on VSS).
 
-The power of the top is the sum of its cells (8.83 mW: clock network 3.75, registers 4.16, other
-logic 0.92), the eight tiles at 2.32 mW each (18.56 mW) and the fourteen memories (88.89 mW, of
+The power of the top is the sum of its cells (8.73 mW: clock network 3.64, registers 4.15, other
+logic 0.94), the eight tiles at 2.32 mW each (18.56 mW) and the fourteen memories (88.89 mW, of
 which 48.89 mW is the kit's Liberty figure at 1.25 GHz and 40.00 mW the limits' 3 mW or 2 mW per
 memory). The memories therefore count twice, as in release 1.0 (record: power of the top by
-part). Of the top's leakage, 1,804.6 uW is the memories' Liberty figure and 97.1 uW its cells.
+part). Of the top's leakage, 1,804.6 uW is the memories' Liberty figure and 94.7 uW its cells.
 Against release 1.0's closed run the tile's power rose 11.7 % and the memories' Liberty figure
-10.7 %, as the clock rate did (11.1 %). The top's rose 6.9 %, because the 40 mW that the limits add
-does not scale with the clock. Leakage rose more, by 54 % in the tile and from 59 to 97 uW in the
+10.7 %, as the clock rate did (11.1 %). The top's rose 6.8 %, because the 40 mW that the limits add
+does not scale with the clock. Leakage rose more, by 54 % in the tile and from 59 to 95 uW in the
 top's cells, because repair at 800 ps spent LVT and SLVT cells (record: closure of the 1.25 GHz
 grade by group).
 
@@ -174,31 +178,34 @@ Notes of the run
 Flat timing at 800 ps
 ---------------------
 
-``make GRADE=1250mhz checks-flat`` timed the closed top with the eight closed tiles flat, each with
-its parasitics, under ``constraints/ttp_top_1250mhz_func.sdc`` and the shift constraints (build
-reports ``build/1250mhz/checks/flat/``, with every verdict in ``verdicts.txt``). It passed every
-item.
+``make GRADE=1250mhz checks-flat`` timed the rebuilt closed top with the eight closed tiles flat,
+each with its parasitics, under ``constraints/ttp_top_1250mhz_func.sdc`` and the shift constraints
+(build reports ``build/1250mhz/checks/flat/``, with every verdict in ``verdicts.txt``), in the
+checkout of commit 6824ff2. It passed every item.
 
 ===================================  ===========================================================
 Item                                 Result
 ===================================  ===========================================================
-func, SS                             setup +10.2 ps (``operand[11][2]`` to ``product[11][14]``),
-                                     hold +14.5 ps (``accept_bin[5]``)
-func, FF                             setup +148.0 ps (``accept_bin[8]``), hold +4.9 ps
-                                     (``hodo_valid``)
-shift, SS / FF                       setup +1,904.3 / +1,951.6 ps, hold +14.5 / +4.9 ps
-Into the tiles, SS                   setup +101.0 ps (``u_feeder.valid`` to ``u_tile3`` close),
-                                     hold +82.5 ps
-Out of the tiles, SS                 setup +105.6 ps (``sum_valid`` of ``u_tile4`` to the window
-                                     gate's enable in column 3), hold +66.9 ps
-Across the tile edges, FF            hold +19.0 ps into (``scan_in[43]`` to an SI pin of
-                                     ``u_tile7``), +36.4 ps out of the tiles
+func, SS                             setup +8.9 ps (``operand[11][2]`` to ``product[11][14]``),
+                                     hold +2.9 ps (``accept_bin[10]``)
+func, FF                             setup +136.4 ps (``accept_bin[13]``), hold +6.0 ps
+                                     (``accept_bin[10]``)
+shift, SS / FF                       setup +1,909.8 / +1,955.5 ps, hold +2.9 / +6.0 ps
+Into the tiles, SS                   setup +82.7 ps (``u_feeder.valid`` to ``u_tile3`` close),
+                                     hold +75.0 ps
+Out of the tiles, SS                 setup +94.5 ps (``sum_valid`` of ``u_tile3`` to the window
+                                     gate's enable), hold +50.6 ps
+Across the tile edges, FF            hold +18.3 ps into (``scan_in[42]`` to an SI pin of
+                                     ``u_tile7``), +33.8 ps out of the tiles
 ===================================  ===========================================================
 
 Flat timing and sign-off find the same worst setup endpoint at the top, but flat timing reads it
-6.8 ps lower. It reads the capture clock 8.1 ps and the launch clock 6.9 ps earlier than sign-off,
-and the data path 4.8 ps slower. The ``sum_valid`` path, which the specification could not fit into a
-773 ps split on release 1.0's layout (-21.0 ps), keeps +105.6 ps.
+5.1 ps lower. It reads the launch clock 5.8 ps and the capture clock 5.6 ps earlier than
+sign-off, and the data path 4.8 ps slower. The ``sum_valid`` path, which the specification could
+not fit into a 773 ps split on release 1.0's layout (-21.0 ps), keeps +94.5 ps. Flat timing reads
+the hold of ``accept_bin[10]`` at SS 4.5 ps lower than sign-off (+2.9 against +7.4 ps), as the
+flow's own sessions do (record: leakage ECO margins against sign-off at 800 ps). The first closed
+top read +10.2 ps of setup and +4.9 ps of hold at FF here.
 
 Against release 1.0's closed levels
 -----------------------------------
@@ -211,19 +218,19 @@ run.
 Figure                              tile, 1.0    tile, grade  top, 1.0     top, grade
 ==================================  ===========  ===========  ===========  ===========
 ``core_clk`` period (ps)            889          800          889          800
-Setup, func, SS (ps)                +46.4        +10.6        +40.4        +17.0
-Setup, func, FF (ps)                +267.6       +113.7       +220.0       +144.5
-Hold, FF (ps)                       +13.3        +12.6        +3.5         +3.1
-Setup, shift, SS (ps)               +2,776.5     +2,775.6     +1,917.4     +1,906.1
-Flat setup, SS (ps)                                            +34.0        +10.2
-Flat hold, FF (ps)                                             +3.3         +4.9
-Clock latency, SS (ps)              160          162.7        448          456.3
-Clock skew (ps)                     13.1         8.3          31.6         39.6
-Clock-pin slew at TT (ps)           32.6         34.5         25.6         26.3
+Setup, func, SS (ps)                +46.4        +10.6        +40.4        +14.0
+Setup, func, FF (ps)                +267.6       +113.7       +220.0       +132.9
+Hold, FF (ps)                       +13.3        +12.6        +3.5         +6.2
+Setup, shift, SS (ps)               +2,776.5     +2,775.6     +1,917.4     +1,910.9
+Flat setup, SS (ps)                                            +34.0        +8.9
+Flat hold, FF (ps)                                             +3.3         +6.0
+Clock latency, SS (ps)              160          162.7        448          457.6
+Clock skew (ps)                     13.1         8.3          31.6         32.9
+Clock-pin slew at TT (ps)           32.6         34.5         25.6         26.7
 IR drop, worst rail (limit)         0.21 (1.0)   0.22 (0.5)   1.80 (2.0)   1.92 (2.5)
-Power, TT (mW)                      2.08         2.32         108.8        116.3
-Leakage, power check (uW)           4.51         6.94         1,864        1,902
-Cell area (um2)                     2,721.5      2,720.4      6,548.9      6,633.5
+Power, TT (mW)                      2.08         2.32         108.8        116.2
+Leakage, power check (uW)           4.51         6.94         1,864        1,899
+Cell area (um2)                     2,721.5      2,720.4      6,548.9      6,649.6
 Synthesized cells                   15,375       15,426       27,336       28,067
 ==================================  ===========  ===========  ===========  ===========
 
@@ -234,13 +241,14 @@ What was not run or judged
 --------------------------
 
 Neither configuration was run with ``--release``, and the record check wrote the figures without
-comparing them. Of the project's own scripts only flat timing ran on the closed build. The clock
+comparing them. The first closed top's run is not repeated here, and its figures in this record are
+those quoted above. Of the project's own scripts only flat timing ran on the closed build. The clock
 report, layout figures, Vt mix and leakage, scan inputs, scan flush, four-state reset and latency
 simulations ran on the grade's ECO build (``make GRADE=1250mhz signoff-own``), not on the closed
 levels. DRC ran on 36 of the tile's 54 windows and 156 of the top's 780, and the markers in rules
-that stock blocks break too (16,900 in the tile, 90,901 at the top) are not judged. LVS traces the
+that stock blocks break too (16,900 in the tile, 91,590 at the top) are not judged. LVS traces the
 metal to the cells' pins without device extraction, takes the memories as their LEF pins and the
 tiles as their pins at the top. The memories' power, leakage and timing rest on typical-only views
 and estimates, and glitch power is left out. Sign-off's crossing check does not search the shift
-mode, and it does not trace scan chains. The 6.8 ps between flat timing and sign-off on the top's
-worst endpoint was not examined.
+mode, and it does not trace scan chains. Why flat timing reads the top's worst endpoint 5.1 ps
+lower than sign-off, with both clocks earlier and the data path slower, was not examined.
