@@ -253,8 +253,50 @@ eco-signoff: eco eco-views
 	signoff run signoff/ttp_top$(GRADE_TAG)_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_top$(GRADE_TAG)_leak"; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; echo "eco-signoff: both levels passed"
 
+# ECO timing against sign-off's extraction, endpoint by endpoint
+# Each level's ECO database is timed with the flow's wires, as the ECO reads them, and with the wires that the
+# grade's sign-off run of that database extracted. The target reads the built ECO and the sign-off runs and
+# builds neither, so it can be pointed at another build with ECO_BUILD, ECO_CORRELATION_SIGNOFF and
+# ECO_CORRELATION.
+ECO_CORRELATION ?= $(ECO_BUILD)/correlation
+ECO_CORRELATION_SIGNOFF ?= build/signoff
+eco_correlation_run = $(ECO_CORRELATION_SIGNOFF)/$(1)$(GRADE_TAG)_leak
+eco_correlation_spefs = CORRELATION_SLOW_SPEF=$(call eco_correlation_run,$(1))/parasitics/SS.spef \
+	CORRELATION_FAST_SPEF=$(call eco_correlation_run,$(1))/parasitics/FF.spef
+
+eco-correlation-ttp_tile eco-correlation-ttp_top: private LAYOUT_THREADS = $(ECO_THREADS)
+eco-correlation-ttp_tile: private MACRO_LEFS =
+eco-correlation-ttp_tile: private MACRO_LIBS =
+eco-correlation-ttp_top: private MACRO_LEFS = $(TOP_ECO_LEFS)
+eco-correlation-ttp_top: private MACRO_LIBS = $(TOP_MACRO_LIBS)
+
+eco-correlation-ttp_tile:
+	@echo "eco-correlation: ttp_tile"
+	@rm -rf $(ECO_CORRELATION)/ttp_tile && mkdir -p $(ECO_CORRELATION)/ttp_tile
+	@FLOW_TOP=ttp_tile FLOW_DB=$(TILE_ECO)/final/final.odb FLOW_SPEF=$(TILE_ECO)/final/ttp_tile.spef \
+		FLOW_SDC=$(tile_eco_sdc) $(call eco_correlation_spefs,ttp_tile) \
+		$(call layout,scripts/eco_correlation.tcl,$(ECO_CORRELATION)/ttp_tile,correlation) \
+		|| (tail -20 $(ECO_CORRELATION)/ttp_tile/correlation.log; exit 1)
+	@grep -h "^correlation" $(ECO_CORRELATION)/ttp_tile/correlation.log
+
+eco-correlation-ttp_top:
+	@echo "eco-correlation: ttp_top"
+	@rm -rf $(ECO_CORRELATION)/ttp_top && mkdir -p $(ECO_CORRELATION)/ttp_top
+	@FLOW_TOP=ttp_top FLOW_DB=$(TOP_ECO)/final/final.odb FLOW_SPEF=$(TOP_ECO)/final/ttp_top.spef \
+		FLOW_SDC=$(top_eco_sdc) $(call eco_correlation_spefs,ttp_top) $(top_eco_corners) \
+		$(call layout,scripts/eco_correlation.tcl,$(ECO_CORRELATION)/ttp_top,correlation) \
+		|| (tail -20 $(ECO_CORRELATION)/ttp_top/correlation.log; exit 1)
+	@grep -h "^correlation" $(ECO_CORRELATION)/ttp_top/correlation.log
+
+eco-correlation: eco-correlation-ttp_tile eco-correlation-ttp_top scripts/eco_correlation.py
+	@$(PYTHON) scripts/eco_correlation.py \
+		--level ttp_tile $(ECO_CORRELATION)/ttp_tile/ttp_tile.tsv $(call eco_correlation_run,ttp_tile) \
+		--level ttp_top $(ECO_CORRELATION)/ttp_top/ttp_top.tsv $(call eco_correlation_run,ttp_top) \
+		| tee $(ECO_CORRELATION)/summary.txt; exit $${PIPESTATUS[0]}
+
 eco-tile: $(TILE_ECO)/final.gds $(TILE_ECO)/final/routed.png $(TILE_ECO_LIBS)
 eco-top: $(TOP_ECO)/final.gds $(TOP_ECO)/final/routed.png $(TOP_ECO)/final/column.png $(TOP_ECO_LIBS)
 eco: eco-tile eco-top
 eco-views: $(TILE_ECO_LIBS) $(TOP_ECO_LIBS) $(TILE_ECO_VIEWS)/ttp_tile_vt_leakage.txt $(TOP_ECO_VIEWS)/ttp_top_vt_leakage.txt
-.PHONY: eco-tile eco-top eco eco-views eco-checks eco-faults eco-signoff
+.PHONY: eco-tile eco-top eco eco-views eco-checks eco-faults eco-signoff eco-correlation eco-correlation-ttp_tile \
+	eco-correlation-ttp_top
