@@ -1296,7 +1296,11 @@ hold does not depend on the period.
 The leakage ECO keeps the margins of the 1.125 GHz grade on every path through a swapped cell:
 10 ps of setup in the tile, 20 ps at the top and 11 ps of hold (section "Vt plan and leakage
 recovery"). They cover the ECO session's error against sign-off's timing, which is in ps and does
-not shrink with the period, so they are not scaled to the grade.
+not shrink with the period, so they are not scaled to the grade. On the grade's own ECO databases,
+timed endpoint by endpoint with the flow's extraction and with sign-off's, the session read at
+most 5.1 ps more setup slack than sign-off's extraction in the tile and 11.1 ps at the top, and
+within 60 ps of the worst hold at most 7.0 ps more hold slack. Each margin covers its figure
+(record: leakage ECO margins against sign-off at 800 ps).
 
 Vt budget
 ---------
