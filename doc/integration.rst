@@ -615,7 +615,9 @@ The figures of this section come from the grade's build of commit 37b19a0 under 
 the views and the Vt and leakage reports of its leakage ECO (``make GRADE=1250mhz eco-views``), and
 the project's clock, flat timing, layout, Vt and scan input scripts on that ECO build, which all
 passed (``make GRADE=1250mhz eco-checks``). The grade's power and IR drop come from its sign-off
-run.
+run. Both grade levels are signed off after the leakage ECO, each with ``SIGNOFF PASS`` under the
+grade's locked limits and again under the release bars (record: sign-off of both grades after
+their leakage ECOs).
 
 What changes for you
 --------------------

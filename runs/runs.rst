@@ -34,10 +34,13 @@ grade-groups-1     top-g2   placement   +44.7      0          -5.9       0      
 grade-groups-1     tile-g2  routed      +11.1      0          +13.0      0         0      2,741.7       5ec8be3
 grade-groups-1     top-g2   routed      +8.9       0          +2.9       0         0      6,750.2       02d3ddd
 signoff-5          tile-g2  sign-off    +10.6      0          +12.6      0         0      2,720.4       af7e581
+signoff-5          top-g2   sign-off    +14.0      0          +6.2       0         0      6,649.6       0032909
 signoff-6          tile     ECO         +10.0      0          +12.9      0         0      2,721.5       37b19a0
 signoff-6          top      ECO         +11.5      0          +3.5       0         0      6,548.9       37b19a0
 signoff-6          tile-g2  ECO         +10.7      0          +13.5      0         0      2,720.4       37b19a0
 signoff-6          top-g2   ECO         +13.0      0          +7.4       0         0      6,649.6       37b19a0
+signoff-6          tile-g2  release     +10.7      0          +13.5      0         0      2,720.4       6824ff2
+signoff-6          top-g2   release     +13.0      0          +7.4       0         0      6,649.6       6824ff2
 =================  =======  ==========  =========  =========  =========  ========  =====  ============  =====================
 
 
@@ -50,7 +53,9 @@ with the Vt mix and leakage before and after.
 Rows marked ``-g2`` are the 1.25 GHz grade, at 800 ps. ``grade-groups-0`` sorts release 1.0's
 endpoints under the grade's cut by cause, ``grade-groups-1`` is the grade's closure by group,
 ``leakage-trace-1`` traces the project's leakage figure against sign-off's power check,
-``signoff-5`` signs off the grade's closed levels and ``signoff-6`` is the run of release 1.1.
+``signoff-5`` signs off the grade's closed levels, ``signoff-6`` is the run of release 1.1 with
+the grade's release runs, and ``eco-correlation-1`` measures the leakage ECO's timing error at
+800 ps endpoint by endpoint against the same session on sign-off's extraction.
 
 Pictures
 --------

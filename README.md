@@ -24,10 +24,10 @@ run from a clean checkout of commit 37b19a0 rebuilt both grades from the RTL to 
 routed databases, ran the leakage ECO of each level and wrote the views, and gave `SIGNOFF PASS`
 for `ttp_tile_leak` and `ttp_top_leak` (the 1.125 GHz grade, with its record compared) and for
 `ttp_tile_1250mhz_leak` and `ttp_top_1250mhz_leak` (the 1.25 GHz grade); every script, planted
-fault and simulation of both grades passed (runs/signoff-6.rst). Of the 1.25 GHz grade's closed
-levels before the ECO, the tile and a first top were signed off in a run of their own
-(runs/signoff-5.rst); the top was then rebuilt with release 1.0's pins, and its closed run is
-still open (see Open items).
+fault and simulation of both grades passed (runs/signoff-6.rst). `signoff run --release` then
+passed on both of the 1.25 GHz grade's ECO configurations. The 1.25 GHz grade's closed
+levels before the ECO, the tile and the top rebuilt with release 1.0's pins, gave `SIGNOFF PASS`
+as `ttp_tile_1250mhz` and `ttp_top_1250mhz` in runs of their own, recorded (runs/signoff-5.rst).
 `signoff/pending` is empty.
 
 The RTL is unchanged since release 1.0, so the 1.125 GHz grade of release 1.1 is release 1.0's
@@ -47,7 +47,7 @@ clock, area, layout and function figures equal those of the closed levels.
 
 | Target (specification) | 1.125 GHz grade | 1.25 GHz grade | Run |
 |---|---|---|---|
-| core_clk at SS, setup (889 ps / 800 ps) | tile +10.0 ps, top +11.5 ps (sign-off); flat +10.6 ps. Before the ECO +46.4, +40.4 and +34.0 ps | tile +10.7 ps, top +13.0 ps (sign-off); flat +8.9 ps. Before the ECO +10.6, +14.0 ps and +10.2 ps | signoff-6, signoff-5 |
+| core_clk at SS, setup (889 ps / 800 ps) | tile +10.0 ps, top +11.5 ps (sign-off); flat +10.6 ps. Before the ECO +46.4, +40.4 and +34.0 ps | tile +10.7 ps, top +13.0 ps (sign-off); flat +8.9 ps. Before the ECO +10.6, +14.0 and +8.9 ps | signoff-6, signoff-5 |
 | Hold at FF | tile +12.9 ps, top +3.5 ps (sign-off); flat +3.3 ps, on hit input ports | tile +13.5 ps, top +7.8 ps (sign-off); flat +6.0 ps (+2.9 ps at SS) | signoff-6, top-hold-1 |
 | Shift mode (200 MHz), both levels | top setup +1,917.4 ps, hold +3.5 ps (sign-off); flat setup +1,916.9 ps | top setup +1910.9 ps, hold +7.4 ps (sign-off); flat setup +1,909.8 ps | signoff-6 |
 | Insertion delay at most 595 ps (target 450) | 494.3 ps at SS; target missed | 509.1 ps at SS; target missed | signoff-6, top-trunk-1 |
@@ -66,7 +66,7 @@ clock, area, layout and function figures equal those of the closed levels.
 | Static IR drop (tile / top: 1.0 % / 2.0 %, grade 0.5 % / 2.5 %) | tile 0.21 %, top 1.80 % | tile 0.22 %, top 1.92 % | signoff-6 |
 | DRC, LVS | clean at both levels (DRC on sampled windows) | clean at both levels (DRC on sampled windows) | signoff-6 |
 | SLVT at most 25 %, RVT at least 35 % per level | tile 0.1 % / 97.9 %, top 1.9 % / 91.1 % | tile 0.2 % / 97.1 %, top 4.1 % / 86.8 % | signoff-6 |
-| TT leakage below the closed level's (the ECO's goal) | tile 4.510 to 4.237 uW, top 1,863.9 to 1,832.6 uW with the memories (sign-off power) | tile 6.937 to 4.214 uW; top 1,848.7 uW with the memories after the ECO, below the goal of 1,900 uW (the first closed top read 1,901.7 uW) (sign-off power) | signoff-6, signoff-5 |
+| TT leakage below the closed level's (the ECO's goal) | tile 4.510 to 4.237 uW, top 1,863.9 to 1,832.6 uW with the memories (sign-off power) | tile 6.937 to 4.214 uW, top 1,899.3 to 1,848.7 uW with the memories (sign-off power) | signoff-6, signoff-5 |
 | Power (bench workload, TT) | 108.7 mW, an estimate (memories counted twice) | 116.1 mW, an estimate (memories counted twice) | signoff-6, power-1 |
 | Coverage at least 90 % of lines and branches | top 99.8 % / 99.4 %, tile 100 % / 100 % | top 99.8 % / 99.4 %, tile 100 % / 100 % | signoff-6 |
 | Mutants (26 of 30, 14 of 20 in control) | top 29 / 18, tile 30 / 20 | top 96.7 % / 90.0 %, tile 100.0 % / 100.0 % of mutants caught | signoff-6 |
@@ -109,22 +109,19 @@ runs/signoff-5.rst):
 | Leakage in cells (uW) | 5.771 | 3.381 | 72.454 | 32.204 |
 | With the memories (uW, estimate) | 5.771 | 3.381 | 1,877.1 | 1,836.8 |
 | Partition, eight tiles and top (uW) | | | 1,923.2 | 1,863.9 |
-| Sign-off power check, leakage (uW) | 6.937 | 4.214 | 1,901.7 (first closed top) | 1,848.7 |
+| Sign-off power check, leakage (uW) | 6.937 | 4.214 | 1,899.3 | 1,848.7 |
 | Setup at SS, func (ps, sign-off) | +10.6 | +10.7 ps | +14.0 ps | +13.0 ps |
 | Hold at FF (ps, sign-off) | +12.6 | +13.5 ps | +6.2 | +7.8 ps |
 
 The ECO swaps only cells outside its keep-list (clock network, `scan_en` tree, port registers,
 port buffers, port logic and, at the top, the logic at the tile pins) and keeps 10 ps of setup
 (20 ps at the top) and 11 ps of hold on every path through a swapped cell; the specification
-derives the margins. The setup slack after it therefore sits near those margins.
+derives the margins, and runs/eco-correlation-1.rst measures the ECO session's error at 800 ps
+endpoint by endpoint, which the margins cover. The setup slack after it therefore sits near those
+margins.
 
 Open items:
 
-- Not run yet for release 1.1: a whole sign-off of the 1.25 GHz grade's closed top after its
-  pins were put back at release 1.0's places (its slack check alone passed with setup +14.0 ps and
-  hold +6.2 ps; runs/signoff-5.rst signs off the closed tile and the first closed top), and
-  `signoff run --release` on the grade's two ECO configurations. The recorded figures of
-  `ttp_top_1250mhz` in `runs/signoff.csv` are still the first closed top's.
 - The plan's clock targets are missed while the limits hold: 494 ps of insertion (1.125 GHz) and
   509 ps (1.25 GHz) against 450 ps, and about 240 ps from the pin to the column taps against
   200 ps. One attempt at the trunk was slower and was not kept (runs/top-trunk-1.rst).
@@ -144,8 +141,9 @@ Open items:
   each chain and their order follow the grade's placement, so test patterns are made per grade.
 - The tile's bin accumulator stays a ripple of full adders in both grades; at 800 ps it closes
   by shorter paths and LVT cells (+36 ps in the flow). Synthesis built wider adders only at the top.
-- The grade's leakage ECO keeps release 1.0's margins in ps; they were not derived again from the
-  grade's own comparison of the ECO session with sign-off.
+- The leakage ECO's margins were measured at 800 ps against the ECO session run on sign-off's
+  extraction, not against sign-off's own timing, and only on the ECO's final databases, at SS and
+  FF, in the functional mode, with the tiles as models at the top (runs/eco-correlation-1.rst).
 - The ECO uses Vt swaps only. Downsizing was not used, because another drive strength has
   another width in this library and would move cells and wires.
 - The RTL comparison at the top passes with 127 of 22,263 compare points (perceptron products and
@@ -176,20 +174,25 @@ runs/signoff-6.rst from commit 37b19a0:
 - the 1.125 GHz grade, unchanged from release 1.0 (same RTL, layouts rebuilt bit for bit, record
   compared), signed off as `ttp_tile_leak` and `ttp_top_leak`;
 - the 1.25 GHz grade, signed off as `ttp_tile_1250mhz_leak` and `ttp_top_1250mhz_leak` after
-  its leakage ECO, and as `ttp_tile_1250mhz` and `ttp_top_1250mhz` before it (runs/signoff-5.rst).
+  its leakage ECO, also with `--release`, and as `ttp_tile_1250mhz` and `ttp_top_1250mhz` before
+  it (runs/signoff-5.rst).
 
 Each grade's views are built by `make views` (add `GRADE=1250mhz` for the faster grade) into the
 folders under Hand-off views, and `doc/integration.rst` describes both grades. To rebuild and
 judge release 1.1 from a clean checkout:
 
-    make signoff SIGNOFF_FLAGS_1250mhz=--record   # both grades, ECOs, views, sign-off, own checks
+    make signoff                                  # both grades, ECOs, views, sign-off, own checks
     signoff run signoff/ttp_tile_1250mhz_leak.toml --release
     signoff run signoff/ttp_top_1250mhz_leak.toml --release
     make GRADE=1250mhz signoff-closed             # the grade's closed levels
 
-Without `SIGNOFF_FLAGS_1250mhz=--record` the first command compares both grades with their
-records. For release 1.1 the second, third and fourth commands are still to be run on the final
-1.25 GHz top (see Open items).
+The first command compares both grades with their records. The others need its build, and each
+top run reads the report of the tile run before it. For release 1.1 the first command ran with
+`SIGNOFF_FLAGS_1250mhz=--record` at commit 37b19a0, which wrote the 1.25 GHz grade's figures, and
+the two release runs passed after it with the configurations of commit 6824ff2
+(runs/signoff-6.rst). The closed levels passed in runs of their own (runs/signoff-5.rst).
+Between 37b19a0 and 6824ff2 only the grade's top leakage goal changed, from 1.9 to 1.8993 mW, to
+lie under the rebuilt closed top's figure.
 
 ## Release 1.0
 
@@ -222,6 +225,7 @@ What was open at release 1.0 is listed in its integration notes.
 | `make paths-tile`, `make paths-top` | setup endpoints under the grade's cut, grouped by cause (`PATHS_STAGE=place` for the placed level) |
 | `make tile`, `make top` | a level through synthesis, floorplan, scan, placement, clock tree, routing, GDS and views |
 | `make eco`, `make eco-views`, `make eco-checks` | the leakage ECO of both levels on their routed databases, its views with the Vt and leakage report, and the scripts below on the ECO build |
+| `make eco-correlation` | the ECO session's slack at every endpoint against the same session on sign-off's extraction, from the ECO build and the sign-off runs of its configurations |
 | `make views` | the hand-off views of both levels, from the ECO databases |
 | `make mutant-91` | the equivalence proof of the top's surviving mutant 91 (`make mutant-91-fault` for its failing controls) |
 | `make signoff-scripts` | flat timing, the clock report, layout figures, Vt mix and TT leakage, the scan input check |
