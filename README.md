@@ -128,8 +128,9 @@ Open items:
 - Fast-corner hold at the top is thin in both grades: +3.5 ps and +7.8 ps in sign-off, on input
   ports (runs/top-hold-1.rst). At 800 ps a wider hold repair margin (15 or 20 ps) made sign-off miss
   setup on the hodoscope inputs, so the grade keeps 10 ps (runs/grade-groups-1.rst). The flow's
-  two-corner session reads -1.9 ps of hold at SS on `accept_bin[10]`, which sign-off's one-corner
-  timing reads as met.
+  two-corner session reads -1.9 ps of hold at SS on `accept_bin[10]`, and the project's flat
+  timing +2.9 ps, where sign-off reads +7.4 ps; the cause of the gap on these input paths, whose
+  delay counts from a reference pin's clock arrival, was not traced.
 - After the ECO, setup at SS sits near the ECO's margins by design in both grades; a later change
   to the layout has that much room.
 - The 1.25 GHz grade's `scan_en` relation (a setup multicycle of four `core_clk` cycles from the
@@ -144,6 +145,7 @@ Open items:
 - The leakage ECO's margins were measured at 800 ps against the ECO session run on sign-off's
   extraction, not against sign-off's own timing, and only on the ECO's final databases, at SS and
   FF, in the functional mode, with the tiles as models at the top (runs/eco-correlation-1.rst).
+  That session reads the top's worst hold 2.9 ps (FF) and 6.4 ps (SS) under sign-off's figure.
 - The ECO uses Vt swaps only. Downsizing was not used, because another drive strength has
   another width in this library and would move cells and wires.
 - The RTL comparison at the top passes with 127 of 22,263 compare points (perceptron products and
@@ -163,8 +165,9 @@ Open items:
 - The memories have no layout; the top's GDS leaves them as empty cells (doc/integration.rst).
 - The path-group timer session reads the 1.25 GHz tile's output paths 27 to 33 ps worse than
   sign-off does on the same layout; the cause was not traced (runs/grade-groups-1.rst).
-- `make test` took 19.8 minutes on a clean checkout of af7e581 with a sign-off run beside it on
-  the same machine, close to the 20-minute aim; the steps added for the grade take about 4 minutes.
+- `make test` takes 17 to 20 minutes on a clean checkout (16.7 minutes at 9a95432 alone on the
+  machine, 19.8 minutes at af7e581 with a sign-off run beside it), close to the 20-minute aim;
+  the steps added for the grade take about 4 minutes.
 
 ## Release 1.1
 
@@ -239,10 +242,9 @@ What was open at release 1.0 is listed in its integration notes.
 committed after a change that moves them.
 
 `make test` runs the function checks and the layout steps side by side, the 1.25 GHz grade's tile
-through placement among them. On a clean checkout of commit af7e581 it passed all 19 steps in
-1,187 s (19.8 minutes), with a sign-off run of 8 jobs on the same machine beside it; at commit
-806d9fd, before the grade's steps and on an idle machine, 15 steps took 848 s. The aim is 20
-minutes.
+through placement among them. On a clean checkout of commit 9a95432 with an empty home folder it
+passed all 19 steps in 999 s (16.7 minutes) with nothing else running; at commit af7e581 it took
+1,187 s (19.8 minutes) with a sign-off run of 8 jobs beside it. The aim is 20 minutes.
 
 ### Hand-off views
 
