@@ -555,8 +555,8 @@ views of the ECO databases into ``build/eco_flow/ttp_tile/views`` and
 clean build of both took about 15 minutes in the release run, at 4 threads a step. Each Liberty model is written
 in a session with its corner alone, because a session with several corners gives all the models
 the slow corner's clock-to-output. The session reads the ``func`` constraints with their
-``set_driving_cell`` lines removed. The models carry the clock tree's insertion delay on the clock
-pins and carry no power.
+``set_driving_cell`` lines removed, and the view SDCs of both modes leave those lines out too. The
+models carry the clock tree's insertion delay on the clock pins and carry no power.
 
 The ECO changes only cell masters in place, so the outline, pins, clock tree and wiring equal those
 of the closed levels, whose views of the same form stay under ``build/flow/LEVEL/views``.

@@ -72,3 +72,10 @@ comes from ``make top-final`` (``flow/top/picture_column.tcl``) and shows band c
 cells filled by kind with a legend that counts them. ``ttp_top_routed.png`` and
 ``ttp_tile_routed.png`` are the routed top and tile from ``make top-final`` and ``make
 tile-final``.
+
+``ttp_top_routed_small.png``, the README's picture, is the 800-pixel copy of the routed top of
+release 1.1's 1.125 GHz grade after the leakage ECO
+(``build/eco_flow/ttp_top/final/routed_small.png``, drawn with ``routed.png`` by ``make eco-top``)
+from the build of the clean run in ``signoff-6`` (commit 37b19a0). ``ttp_top_1250mhz_routed.png``
+is the same picture of the 1.25 GHz grade from that run (``make GRADE=1250mhz eco-top``),
+identical to its copy in that build.
