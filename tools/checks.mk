@@ -11,6 +11,8 @@ CHECK_TOP = $(CHECK_FLOW)/ttp_top
 CHECK_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 CHECK_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(CHECK_TILE)/views/ttp_tile.lef
+CHECK_TILE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef)
+CHECK_TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 
 # Layout limits and their tolerances
 # The specification sizes the tile's core for 58% routed utilization and states no tolerance. Two points either
@@ -42,15 +44,35 @@ elif [ "$$status" != 0 ] || ! grep -qE ': [1-9][0-9]* passed, 0 failed$$' $(5)/s
 	echo "FAIL $(1) $(2) $(3) $(4): session ended with status $$status"; grep -h -m3 '^Error' $(5)/session.log; false; fi
 endef
 
+# Wires of one routed level as sign-off extracts them: level, DEF, SPEF, LEFs
+# The layout tool's own extraction splits coupling and ground capacitance otherwise. On the same layout it read the
+# top's clock about 6 ps early and its worst setup and port hold 4 to 5 ps under sign-off. The open timer therefore
+# extracts here as sign-off does, from the DEF with the kit's via resistances, into one file for every corner.
+define extract_wires
+mkdir -p $(dir $(3)); \
+( PLATFORM_DIR=$(PLATFORM_DIR) WIRES_LEVEL=$(1) WIRES_DEF=$(2) WIRES_SPEF=$(3) WIRES_LEFS="$(4)" \
+	timeout $(CHECK_TIMEOUT) openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/extract_wires.tcl 2>&1; \
+	echo "session status $$?" ) > $(basename $(3)).log; \
+grep -h '^PASS \|^FAIL \|^wires: ' $(basename $(3)).log; \
+if ! grep -q '^session status 0$$' $(basename $(3)).log || ! grep -q '^PASS wires $(1):' $(basename $(3)).log; then \
+	grep -q '^FAIL ' $(basename $(3)).log || echo "FAIL wires $(1): extraction ended with $$(sed -n 's/^session status //p' $(basename $(3)).log)" \
+		| tee -a $(basename $(3)).log; \
+	false; fi
+endef
+
 # Flat timing of the top with the tiles' netlists and parasitics
 define check_flat
 rm -rf $(CHECKS)/flat; mkdir -p $(CHECKS)/flat; \
 echo "checks-flat: top and tile views from $(CHECK_FLOW)"; \
-failed=0; for mode in func shift; do for corner in SS FF; do \
+failed=0; \
+$(call extract_wires,ttp_tile,$(CHECK_TILE)/final.def,$(CHECKS)/flat/wires/ttp_tile.spef,$(CHECK_TILE_LEFS)) || failed=1; \
+$(call extract_wires,ttp_top,$(CHECK_TOP)/final.def,$(CHECKS)/flat/wires/ttp_top.spef,$(CHECK_TOP_LEFS)) || failed=1; \
+if [ $$failed = 0 ]; then for mode in func shift; do for corner in SS FF; do \
 	echo "checks-flat: $$mode at $$corner"; \
-	$(call timing_check,scripts/flat_timing.tcl,ttp_top,$${mode},$${corner},$(CHECKS)/flat/$${mode}_$${corner}) || failed=1; \
-done; done; \
-grep -h '^PASS\|^FAIL' $(CHECKS)/flat/*/session.log > $(CHECKS)/flat/verdicts.txt; \
+	$(call timing_check,scripts/flat_timing.tcl,ttp_top,$${mode},$${corner},$(CHECKS)/flat/$${mode}_$${corner},\
+		TILE_SPEF=$(CHECKS)/flat/wires/ttp_tile.spef TOP_SPEF=$(CHECKS)/flat/wires/ttp_top.spef) || failed=1; \
+done; done; fi; \
+grep -h '^PASS\|^FAIL' $(CHECKS)/flat/wires/*.log $$(ls $(CHECKS)/flat/*/session.log 2>/dev/null) > $(CHECKS)/flat/verdicts.txt; \
 if [ $$failed = 0 ]; then echo "checks-flat: PASS"; else echo "checks-flat: FAIL"; false; fi
 endef
 
@@ -139,10 +161,10 @@ signoff-scripts:
 
 # Sign-off scripts on spoiled inputs
 # Each fault is planted in a copy under the checks folder's faults and must make its script fail on the item named.
-# The flat timing runs at a 500 ps period and once without the tile's parasitics, the clock script with one
-# leaf clock net of the tile twenty times as heavy, the layout script with a tile moved 3 um into its channel,
-# the Vt mix with every RVT cell of the tile made SLVT, the leakage without the tile's netlist, and the scan
-# input check with a tile scan input tapped onto a scan flop's D pin.
+# The flat timing runs at a 500 ps period and once without the tile's parasitics, its extraction without the
+# tile's DEF, the clock script with one leaf clock net of the tile twenty times as heavy, the layout script with a
+# tile moved 3 um into its channel, the Vt mix with every RVT cell of the tile made SLVT, the leakage without the
+# tile's netlist, and the scan input check with a tile scan input tapped onto a scan flop's D pin.
 FAULTS := $(CHECKS)/faults
 
 # Expect a spoiled run to fail on its own item: name, pattern of the expected line, log, then the command
@@ -154,8 +176,8 @@ elif ! grep -E '$(2)' $(3) | head -3 | sed 's/^/$(1): /' | grep .; then \
 endef
 
 signoff-scripts-faults:
-	@rm -rf $(FAULTS) && mkdir -p $(FAULTS)/flat_period $(FAULTS)/flat_parasitics $(FAULTS)/clocks $(FAULTS)/layout \
-		$(FAULTS)/vt $(FAULTS)/leakage $(FAULTS)/scan_inputs
+	@rm -rf $(FAULTS) && mkdir -p $(FAULTS)/flat_period $(FAULTS)/flat_parasitics $(FAULTS)/flat_wires $(FAULTS)/clocks \
+		$(FAULTS)/layout $(FAULTS)/vt $(FAULTS)/leakage $(FAULTS)/scan_inputs
 	@failed=0; \
 	sed 's/-period $(GRADE_PERIOD) /-period 500 /' $(TOP_SDC) > $(FAULTS)/flat_period/ttp_top_func.sdc; \
 	$(call expect_fault,flat timing period,^FAIL setup func SS,$(FAULTS)/flat_period/run.log,\
@@ -164,6 +186,9 @@ signoff-scripts-faults:
 	$(call expect_fault,flat timing parasitics,^FAIL inputs: .*ttp_tile.spef is missing,$(FAULTS)/flat_parasitics/run.log,\
 		$(call timing_check,scripts/flat_timing.tcl,ttp_top,func,SS,$(FAULTS)/flat_parasitics,\
 			TILE_SPEF=$(FAULTS)/flat_parasitics/ttp_tile.spef)) || failed=1; \
+	$(call expect_fault,flat timing wires,^FAIL wires ttp_tile: .*final.def is missing,$(FAULTS)/flat_wires/run.log,\
+		$(call extract_wires,ttp_tile,$(FAULTS)/flat_wires/final.def,$(FAULTS)/flat_wires/ttp_tile.spef,$(CHECK_TILE_LEFS))) \
+		|| failed=1; \
 	$(PYTHON) scripts/plant_fault.py spef-scale $(CHECK_TILE)/views/ttp_tile.spef $(FAULTS)/clocks/ttp_tile.spef \
 		--net 'clknet_leaf_\S+' --factor 20 || failed=1; \
 	$(call expect_fault,clock tree,^FAIL (skew|clock slew|insertion),$(FAULTS)/clocks/run.log,\
