@@ -1,15 +1,22 @@
 # Setup endpoints under a slack threshold
 
-source $::env(FLOW_DIR)/corners.tcl
+# Read the slow corner alone, as sign-off times each corner in a session of its own
+source $::env(FLOW_DIR)/libraries.tcl
+foreach lib [expr {[info exists ::env(MACRO_LIBS_SLOW)] ? $::env(MACRO_LIBS_SLOW) : ""}] {
+    read_liberty $lib
+}
 source $::env(FLOW_DIR)/checks.tcl
+source [file join [file dirname [info script]] output_budgets.tcl]
 set level $::env(PATHS_LEVEL)
 set threshold $::env(PATHS_THRESHOLD)
 set out $::env(PATHS_OUT)
 set spef [expr {[info exists ::env(PATHS_SPEF)] ? $::env(PATHS_SPEF) : ""}]
 set scan_en [expr {[info exists ::env(PATHS_SCAN_EN)] ? $::env(PATHS_SCAN_EN) : "free"}]
-set scene slow
 
 # Stop on a wrong setting or a missing input
+if {$flow_corner ne "SS"} {
+    error "paths: FLOW_CORNER is $flow_corner, and the table is taken at SS"
+}
 if {$level ni {ttp_tile ttp_top}} {
     error "paths: PATHS_LEVEL is $level, not ttp_tile or ttp_top"
 }
@@ -25,12 +32,21 @@ foreach path [concat $::env(PATHS_DB) $::env(PATHS_SDC) $spef] {
     }
 }
 file mkdir $out
-puts "paths: $level from $::env(PATHS_DB), under $threshold ps at $scene, scan_en $scan_en"
+puts "paths: $level from $::env(PATHS_DB), under $threshold ps at $flow_corner, scan_en $scan_en"
 
 # Read the layout and its constraints
 # A database with parasitics is timed on its built tree. Without them it is timed as placed, with ideal clocks.
+# The wires are read before the constraints, so that the port budgets count from the register nearest the mean
+# clock arrival on these wires, and again after them, because the timer keeps the reduced nets from before the
+# constraints' output loads.
 read_db $::env(PATHS_DB)
+set scene [[lindex [sta::scenes] 0] name]
+source [file join [file dirname [info script]] .. tools check_timer.tcl]
 set ::clock_tree_built [expr {$spef ne ""}]
+if {$spef ne ""} {
+    read_spef $spef
+}
+hold_output_budgets
 read_checked_sdc $::env(PATHS_SDC)
 if {$::clock_tree_built} {
     foreach clock [all_clocks] {
@@ -55,14 +71,15 @@ if {$scan_en eq "free"} {
 
 # Read or estimate the parasitics
 if {$spef ne ""} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+    read_spef $spef
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
 }
-puts [format "paths: worst setup %.1f ps at %s" [worst_slack -max -scene $scene] $scene]
+foreach budget [set_output_budgets] {
+    puts "paths: output budget $budget"
+}
+puts [format "paths: worst setup %.1f ps at %s" [worst_slack -max -scene $scene] $flow_corner]
 
 # Find the worst path to every endpoint under the threshold
 # An endpoint checked in two path groups is kept once, with its worse path.
@@ -80,7 +97,7 @@ foreach path $found {
 puts "paths: [dict size $worst] endpoints under $threshold ps from [llength $found] paths"
 
 # Count the endpoints under the threshold one by one
-# The endpoint's own slack is the worst over both corners, so a count that differs means that a path was lost.
+# A count that differs from the paths found means that a path was lost.
 # The timer also lists a full adder's unloaded carry output, with the slack of the sum behind it. No check ends
 # there, so such cell outputs are only counted.
 set under 0
@@ -193,7 +210,7 @@ proc side_arrival {text from to} {
 # off, which holds while the insertion delay stays under one period. Its slack and capture arrival must agree
 # with the path found above.
 set table [open $out/${level}_setup.tsv w]
-puts $table "# $level setup endpoints under $threshold ps at $scene, scan_en $scan_en, from $::env(PATHS_DB)"
+puts $table "# $level setup endpoints under $threshold ps at $flow_corner, scan_en $scan_en, from $::env(PATHS_DB)"
 puts $table [join {endpoint slack_ps startpoint launch_ps capture_ps crpr_ps depth start_module end_module start_column \
     end_column path_group masters} \t]
 set rows {}

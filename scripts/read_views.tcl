@@ -62,6 +62,9 @@ if {$level eq "ttp_top"} {
 }
 link_design -hier $level
 
+# Time as sign-off's timer does
+source [file join [file dirname [info script]] .. tools check_timer.tcl]
+
 # Find the tile instances
 set tiles {}
 if {$level eq "ttp_top"} {
@@ -108,12 +111,15 @@ proc hide_tile_registers {} {
 
 # Read the constraints on the built tree
 # The port budgets then count from the register nearest the mean clock arrival. The parasitics are read
-# again afterwards, because the timer keeps the reduced nets from before the constraints' output loads.
+# again afterwards, because the timer keeps the reduced nets from before the constraints' output loads. Output
+# budgets are set last, from that register's arrival on the final wires.
 source $::env(FLOW_DIR)/checks.tcl
+source [file join [file dirname [info script]] output_budgets.tcl]
 set ::clock_tree_built 1
 if {$level eq "ttp_top"} {
     hide_tile_registers
 }
+hold_output_budgets
 read_checked_sdc $sdc
 if {$level eq "ttp_top"} {
     rename all_registers {}
@@ -128,6 +134,9 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_parasitics
+foreach budget [set_output_budgets] {
+    puts "views: output budget $budget"
+}
 puts "views: $sdc read, clocks [lmap clock [all_clocks] {get_name $clock}] propagated"
 
 # Check that every loaded net has parasitics
