@@ -341,3 +341,53 @@ verdicts summed up in the last column.
        group)
      - Every group closes at 800 ps with the grade's settings (record: closure of the 1.25 GHz grade
        by group). Closed.
+
+Layer mask review
+=================
+
+The plan's section on the layer mask was reviewed before the change was designed, with the
+requirements, the plan, both grades' limits and release 1.1's routed path and clock reports. The
+ids M1 and M2 are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - The mask select hung on the broadcast layer register. Octant 4's select would be driven
+       by the feeder's one ``layer`` register, which already reaches ``hit_layer`` of tile 4
+       549.5 ps after the clock. Behind its ``hit_code`` pins the tile needs 184 to 197 ps, so a
+       masked code has about 125 ps at 889 ps (36 ps at 800 ps) for a 16:1 select, a fan-out to
+       48 AND inputs and the AND, which take about 250 ps in LVT and 330 ps in RVT at SS.
+     - high
+     - One gate (a NOR2 on the code register's QN) stands between each hit input register and
+       the tile pins. Each band column has its own one-hot copy of the layer register, loaded
+       from ``hit_layer`` by the hit input register edge, and selects its two octants' mask bits
+       from it with a short AND-OR. The plan's latency reason is corrected in the specification:
+       what forbids a stage is the decision's fixed edge in the interface, not the 11-cycle
+       limit.
+     - Flat timing at SS with the tiles at both grades after the ECO, with the worst path into
+       each tile's ``hit_code`` pins before and after (records: layer mask ECO of each grade)
+     - open
+   * - M2
+     - New flops on the feeder leaves would take the hit inputs' hold below zero.
+       ``hit_o6_code[7]`` to ``u_feeder.code[295]`` holds by +3.5 ps at FF in the 1.125 GHz grade.
+       Sixteen mask flops on that leaf add about 8 fF, which delays its leaf buffer by 2.1 to
+       5.2 ps at FF, and both modes keep the same port budgets, so both fail.
+     - high
+     - The mask flops of each column hang on a gated branch of their own, whose clock gate takes
+       its clock through a buffer of its own beside the driver of the column's gate tree. The
+       layer copies, which clock every cycle, get a new leaf that joins the column's register
+       tree beside the driver of a net that feeds leaves only, where possible one whose leaves
+       clock no hit input register. No sink joins a leaf that clocks a hit input register, and
+       the clock arrival at every hit input register may move by at most 0.5 ps.
+     - The clock arrival at every hit input register at SS and FF before and after the ECO, and
+       the five worst hold paths of the top's hold record timed again, at both grades (records:
+       layer mask ECO of each grade)
+     - open

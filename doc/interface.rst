@@ -504,6 +504,10 @@ Register map
      - ``READOUT_OVERRUNS``
      - RW, a write clears
      - [15:0]
+   * - 0x0200 + 4n
+     - ``LAYER_MASKn``, n = 0 to 7 (release 1.2)
+     - RW
+     - [15:0], bit *L* masks layer *L* of octant *n*
    * - 0x4000 + ({tile, group, entry} << 2)
      - table entry
      - RW
@@ -518,6 +522,10 @@ OKAY. The counters are 16 bits and saturate at 65535, except ``ACCEPT_TAKEN``, w
 reset or any write clears a counter, whatever the data and strobes. A table address whose group is
 ``LAYER_GROUPS`` or more, and every unmapped address, are answered with SLVERR. Such a write
 changes nothing and such a read returns 0. All registers and counters are 0 after a core reset.
+
+The layer masks are mapped from release 1.2. In releases 1.0 and 1.1, 0x0200 to 0x021C are
+unmapped and answered with SLVERR. In every release 0x0220 to 0x02FC are unmapped. ``wstrb[0]``
+writes bits [7:0] of a mask and ``wstrb[1]`` bits [15:8], and bits [31:16] read 0.
 
 Weight rows
 -----------
@@ -556,6 +564,9 @@ to the tile. A weight access answers after the slot in which the macros were acc
      - every pass that starts after the slot in which the row was written. The write waits for a
        free slot, so it never falls inside a pass, and every bin that loads the INT8 register after
        ``s_axi_bvalid`` rises uses the new row.
+   * - ``LAYER_MASKn``
+     - every layer captured at the hit pins from edge A+1, in tile *n* and in the edge wires of
+       tiles *n*-1 and *n*+1. A layer captured at edge A or earlier uses the old mask.
    * - Counter
      - the count from edge A+1, where it is cleared.
 
@@ -603,6 +614,21 @@ Requests that meet
        can delay the first new access only when the AXI reset was shorter than its minimum.
    * - Counter event and clearing write at the same edge
      - The counter restarts at 1, so the event is not lost.
+   * - Mask write during a bin
+     - The bin's layers captured before edge A+1 are scored with the old mask and the later ones
+       with the new, so the bin's sums mix both. Framing and the readout are unchanged.
+   * - Mask write and table or weight write
+     - They are served one after the other. Each takes effect at its own edge under Timing of
+       writes, the mask from A+1 and a table entry from A+3 of its own access.
+   * - Mask write and read of the same mask
+     - They are served one after the other, as for every register. A read served after the write
+       returns the new value.
+   * - Mask write and core reset
+     - The reset clears every mask. A mask write accepted just before the reset is answered with
+       SLVERR and may or may not have landed before the clear, so you must write it again.
+   * - Mask write and AXI reset
+     - The masks keep their values. A write cut off by the AXI reset either landed whole or not
+       at all, and is not answered.
 
 
 Tile ports

@@ -215,6 +215,34 @@ Together with the octant's own codes, every tile receives ``hit_valid``, ``hit_c
 ``hit_run`` and ``hit_layer`` from the same stage, so all eight tiles work in lockstep. The tile
 does no framing and uses ``hit_layer`` only to select the table group.
 
+Layer masks
+-----------
+
+From release 1.2 the top holds a layer mask for each octant, so that a run can go on with one
+noisy layer of one octant taken out of the scoring. ``LAYER_MASK0`` to ``LAYER_MASK7`` are 16 bits
+each, and bit *L* of ``LAYER_MASKn`` masks layer *L* of octant *n*. The 24 codes of a masked layer
+reach tile *n* as 0 (no hit), and the edge wires of that layer reach tiles *n*-1 and *n*+1 as 0
+too, octant numbers modulo 8. Every other code of the layer, and every layer of the other octants,
+is scored as before.
+
+The mask acts only on the codes that the feeder drives into the tiles. The history and the readout
+keep the raw codes, so a masked layer can still be read out. Framing, layer numbers,
+``hit_valid``, ``hit_close``, ``hit_run``, the counters and the timing of every port stay as in
+release 1.1. With every mask at 0 the partition works exactly as release 1.1.
+
+Each band column keeps its own copy of the layer register, which the hit input register edge
+loads with ``hit_layer``. Behind that edge the column selects each of its two octants' mask bit by
+the copy, and one gate clears the masked codes on their way from the hit input register to the
+tile pins. A layer is scored with the masks as they stand in the cycle after the edge that captures
+it, so a write applied at edge A+1 (Gila-TTP interface, Timing of writes) takes effect for the
+layer captured at the hit pins at edge A+1 and every later one. The layers of a bin that are
+captured before that edge are scored with the old mask and the later ones with the new, so a write
+while ``run`` is 1 can split a bin in this way. Its framing, close and decision are not otherwise
+affected. To change masks without splitting a bin, write them with ``run`` at 0 or between bins.
+
+A core reset clears every mask, and the first layer captured after the reset ends is scored
+without a mask. An AXI reset keeps the masks.
+
 Collection and hodoscope gating
 -------------------------------
 
@@ -1398,3 +1426,82 @@ builds into ``build/1250mhz`` and reads the grade's own files:
 Synthesis takes the grade's period from its constraints and has no other setting of the grade.
 ``make signoff`` builds and signs off both grades side by side, and ``SIGNOFF_FLAGS_1125mhz`` and
 ``SIGNOFF_FLAGS_1250mhz`` set the flags of one grade alone.
+
+
+Layer mask ECO
+==============
+
+Release 1.2 adds the layer masks (section "Layer masks") to the released top of each grade as a
+functional ECO. The tiles, their views, the floorplan, the pins and the port budgets stay as in
+release 1.1, and only the top's database after the leakage ECO changes. ``make GRADE=... mask``
+runs the ECO into ``MASK_BUILD`` (``build/mask_flow`` and ``build/1250mhz/mask_flow``), and the
+patched copies of the RTL, the bench and the model that both grades share go to ``build/mask``.
+
+What changes
+------------
+
+The patched RTL is synthesized with the grade's settings. Every endpoint of that netlist whose
+cone reaches a register that the released top lacks has changed, and its cone is brought into
+the database under new names. The released cells that then drive nothing stay in place with no
+wire on their outputs, so that no released cell moves or goes and the nets that feed them keep
+their loads. The registers keep their names, so the equivalence check pairs them with the
+synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Mask registers, eight octants of 16 bits
+     - 128 scan flops on four gated branches, one per band column
+   * - One-hot copies of the layer register, one per band column
+     - 64 scan flops on a new leaf per column
+   * - Region flag of the AXI side's request register
+     - 1 scan flop
+   * - Mask clock gates
+     - 4 ``ICGx1`` cells with their clock buffers
+   * - Code gates between the hit input register and the tile pins
+     - 384 ``NOR2x1``, one for each code bit
+   * - Select, write decode, read-back and the changed response cones
+     - the rest of the changed cones, with their repair buffers
+
+Synthesis gives each code bit an inverter on the register's QN and an AND with the octant's mask
+term. The ECO maps each such pair to one NOR2, with the mask term inverted once for the octant, so
+exactly one gate stands between the hit input register and the tile pins. Each column's layer
+copy gets a decoder of its own, because the synthesized one serves all four columns and would
+leave one long net to the outer columns behind the register edge.
+
+Placement and clocking
+----------------------
+
+Every released cell is locked, and the new cells are placed in free sites. The mask flops of
+octant *n* and their select stand beside the code registers of octant *n*, each column's layer
+copy midway between its two octants, and each code gate beside its code register. A released
+register or port whose value the new logic reads drives it through a buffer of its own beside the
+driver, so the released net gains one short load.
+
+Each column's mask gate takes its clock through a buffer of its own beside the driver of the
+column's gate tree, and drives the mask flops of each octant through a buffer. The layer copies
+clock every cycle, so each column's copies get a new leaf beside the driver of a register tree
+net that feeds leaves only. In columns 0 to 2 that net's leaves clock no hit input register. In
+column 3 every such net also feeds a leaf of the hit input registers, so the new leaf's short
+load is the only change above them. The clock arrival at every hit input register may move by at
+most 0.5 ps at SS and FF (``make GRADE=... mask-arrivals``).
+
+Scan
+----
+
+Each column's 48 new flops join one of the top's chains 48 to 62 as one run, after the chain's
+flop nearest to them, so the chain's later flops keep their polarity and the chain stays within
+600 flops. The AXI side's new flop goes last into chain 63, which then has an odd count and ends
+on an inverter. The netlist step writes the chain record anew, and the views carry it.
+
+Repair and routing
+------------------
+
+Only the new cells and the nets that they drive are repaired, first on the placement and then
+once more on the extracted wires of the routed ECO, with the margins of the leakage ECO (20 ps of
+setup, 11 ps of hold). The buffers beside released pins and the code gates keep their size. The
+new and changed nets are torn up and routed again, the rows are filled, and the final stage
+extracts and times the top as the flow does. New cells start at RVT, and repair takes LVT or SLVT
+only where a path needs it.
