@@ -57,9 +57,12 @@ $(SIM_CELLS): scripts/sim_cells.py
 	@$(PYTHON) scripts/sim_cells.py --kit $(SIM_KIT) --out $@
 
 # RTL file list with the macro models and the clock gate's cell
-$(SIM_DIR)/rtl.f: rtl/filelist.f FORCE
+# SIM_SOURCES names a folder that holds a patched copy of rtl/ to simulate instead, such as the layer mask's.
+SIM_SOURCES ?=
+$(SIM_DIR)/rtl.f: $(if $(SIM_SOURCES),$(SIM_SOURCES)/)rtl/filelist.f FORCE
 	@mkdir -p $(@D)
-	@{ grep -v '^\s*\(#\|//\|$$\)' rtl/filelist.f; printf '%s\n' $(SIM_MACROS) $(SIM_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v; } > $@
+	@{ grep -v '^\s*\(#\|//\|$$\)' $< | sed "s|^|$(if $(SIM_SOURCES),$(SIM_SOURCES)/)|"; \
+		printf '%s\n' $(SIM_MACROS) $(SIM_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v; } > $@
 
 # Scan flush of each level
 sim-scan-tile: $(SIM_CELLS)
