@@ -291,15 +291,20 @@ include tools/mutant.mk
 # Leakage ECO of both levels on their closed, routed databases
 include eco/eco.mk
 
+# Layer mask ECO of the top on its leakage ECO's database (release 1.2)
+include eco/mask/mask.mk
+
 # Hand-off views of both levels, from the leakage ECO's databases
 views: eco-views
 .PHONY: views
 
-# Sign-off of both grades
-# Builds both grades side by side to GDS, with the leakage ECO of each level and its views, runs the sign-off
-# command on each grade's tile ECO configuration and then on its top's, which reads the tile's run, and runs each
-# grade's own scripts on its ECO build (flat timing after both ECOs among them), the scripts on spoiled inputs and
-# the simulations on the ECO netlists while the next grade is signed off. Every part runs even when an earlier one
+# Sign-off of both grades (release 1.2)
+# Builds both grades side by side to GDS, with the leakage ECO of each level, the layer mask ECO of the top and
+# their views, runs the sign-off command on each grade's tile ECO configuration and then on its layer mask top's,
+# which reads the tile's run, and runs each grade's own scripts and simulations on those final databases (flat
+# timing, Vt mix and leakage, clocks, the arrivals and slacks against the released top, scan flush, four-state
+# reset and latency) and the scripts on spoiled inputs while the next grade is signed off. The patched sources
+# that both grades share are made first. Every part runs even when an earlier one
 # failed, so that one pass shows every miss, and the target fails if any part did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, to be committed after a change that moves
 # them; SIGNOFF_FLAGS_1125mhz and SIGNOFF_FLAGS_1250mhz set the flags of one grade alone.
@@ -312,8 +317,8 @@ SIGNOFF_OUT := build/make_signoff
 define signoff_grade
 signoff run signoff/ttp_tile$(grade_tag_$(1))_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS_$(1)) \
 	|| echo "ttp_tile$(grade_tag_$(1))_leak" >> $(SIGNOFF_OUT)/failed; \
-signoff run signoff/ttp_top$(grade_tag_$(1))_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS_$(1)) \
-	|| echo "ttp_top$(grade_tag_$(1))_leak" >> $(SIGNOFF_OUT)/failed; \
+signoff run signoff/ttp_top$(grade_tag_$(1))_mask.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS_$(1)) \
+	|| echo "ttp_top$(grade_tag_$(1))_mask" >> $(SIGNOFF_OUT)/failed; \
 echo "make signoff: own scripts and simulations of grade $(1) started, log $(SIGNOFF_OUT)/own_$(1).log"; \
 ( $(MAKE) --no-print-directory GRADE=$(1) signoff-own > $(SIGNOFF_OUT)/own_$(1).log 2>&1 \
 	|| echo "own scripts of grade $(1)" >> $(SIGNOFF_OUT)/failed ) &
@@ -321,7 +326,8 @@ endef
 
 signoff:
 	@set -o pipefail; rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT) && touch $(SIGNOFF_OUT)/failed; \
-	$(foreach grade,$(GRADES),( $(MAKE) --no-print-directory GRADE=$(grade) tile top eco eco-views 2>&1 \
+	$(MAKE) --no-print-directory mask-sources || echo "patched sources" >> $(SIGNOFF_OUT)/failed; \
+	$(foreach grade,$(GRADES),( $(MAKE) --no-print-directory GRADE=$(grade) tile top eco eco-views mask mask-views 2>&1 \
 		| sed -u "s/^/$(grade): /" || echo "layout of grade $(grade)" >> $(SIGNOFF_OUT)/failed ) &) \
 	wait; \
 	$(foreach grade,$(GRADES),$(call signoff_grade,$(grade))) \
@@ -330,15 +336,21 @@ signoff:
 	if [ -s $(SIGNOFF_OUT)/failed ]; then echo "make signoff: failed: $$(paste -sd, $(SIGNOFF_OUT)/failed)"; exit 1; fi; \
 	echo "make signoff: every part of both grades passed"
 
-# Own scripts and simulations of one grade's ECO build
+# Own scripts and simulations of one grade's final databases: the tile after its leakage ECO and the top after
+# the layer mask ECO
 signoff-own:
 	@failed=""; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed scripts"; \
+	$(MAKE) --no-print-directory mask-checks || failed="$$failed scripts and simulations"; \
 	$(MAKE) --no-print-directory signoff-scripts-faults eco-faults || failed="$$failed script-faults"; \
-	$(MAKE) --no-print-directory sim-checks SIM_TILE_NETLIST=$(ECO_BUILD)/ttp_tile/views/ttp_tile.v \
-		SIM_TOP_NETLIST=$(ECO_BUILD)/ttp_top/views/ttp_top.v || failed="$$failed simulations"; \
 	if [ -n "$$failed" ]; then echo "signoff-own: grade $(GRADE) failed:$$failed"; exit 1; fi; \
 	echo "signoff-own: grade $(GRADE), every script and simulation passed"
+
+# Release 1.1's configurations of both grades from the same build: each tile and top after its leakage ECO
+signoff-release-1-1:
+	@failed=""; \
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) eco-signoff || failed="$$failed $(grade)";) \
+	if [ -n "$$failed" ]; then echo "signoff-release-1-1: failed:$$failed"; exit 1; fi; \
+	echo "signoff-release-1-1: both grades passed"
 
 # Sign-off of a grade's closed levels before the ECO
 signoff-closed:
@@ -347,4 +359,4 @@ signoff-closed:
 	signoff run signoff/ttp_top$(GRADE_TAG).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed ttp_top$(GRADE_TAG)"; \
 	if [ -n "$$failed" ]; then echo "signoff-closed: failed:$$failed"; exit 1; fi; \
 	echo "signoff-closed: both levels of grade $(GRADE) passed"
-.PHONY: signoff signoff-own signoff-closed
+.PHONY: signoff signoff-own signoff-closed signoff-release-1-1

@@ -39,13 +39,25 @@ vectors_current() {
     python3 model/gen_vectors.py --out "$out/cases" && diff -r tests/cases "$out/cases"
 }
 
+# The same for the layer mask's vectors, from the patched model
+mask_vectors_current() {
+    rm -rf "$out/mask_cases"
+    python3 build/mask/src/model/gen_vectors.py --runs mask --out "$out/mask_cases" && diff -r eco/mask/cases "$out/mask_cases"
+}
+
 # Reference model
 step model python3 model/test_model.py
 step vectors vectors_current
 
-# Function of the top, then the four-state reset and latency on the RTL
+# Function of the released top and of the top with layer masks, then the four-state reset and latency on the RTL
+# The patched copy holds every released module, so its coverage and mutants stand for both. The released top
+# runs its lock, design and bench.
 function_checks() {
-    step top_function signoff_step "$out/top_function.signoff" run signoff/ttp_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
+    step top_function signoff_step "$out/top_function.signoff" run signoff/ttp_top.toml --only lock,design,bench -j 8 --out "$out/top_function"
+    step mask_sources make mask-sources
+    step mask_model python3 build/mask/src/model/test_model.py
+    step mask_vectors mask_vectors_current
+    step mask_function signoff_step "$out/mask_function.signoff" run signoff/ttp_top_mask.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/mask_function"
     step reset_rtl make sim-reset-rtl
     step latency make sim-latency
 }
@@ -80,7 +92,7 @@ flow_group=$!
 wait "$function_group" "$flow_group"
 
 # Count every step, a step without an outcome as failed
-steps=(model vectors top_function tile_function reset_rtl latency tile_place tile_equiv tile_floorplan tile_vt
+steps=(model vectors top_function mask_sources mask_model mask_vectors mask_function tile_function reset_rtl latency tile_place tile_equiv tile_floorplan tile_vt
     tile_early top_place top_floorplan top_vt top_early grade_tile_place grade_tile_floorplan grade_tile_vt grade_tile_early)
 passed=0
 failed=0
