@@ -831,6 +831,35 @@ and +6.0 ps at FF on that path, the block's worst hold in ``func``, with +8.9 ps
 hodoscope inputs on the views with your real driver.
 
 
+Release 1.2: layer masks
+========================
+
+Release 1.2 adds the layer masks ``LAYER_MASK0`` to ``LAYER_MASK7`` (Gila-TTP interface, Register
+map) to the top of each grade as a functional ECO. The tiles, their views, the outline, the pins,
+the port budgets and the place of every released cell stay as in release 1.1, so the tile views
+and the top's LEF view are unchanged for you. What changes at the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.2
+   * - Hand-off views of the top
+     - ``build/mask_flow/ttp_top/views/`` and ``build/1250mhz/mask_flow/ttp_top/views/``, with the
+       timing models of the changed top
+   * - Scan chains
+     - 64 chains on the same ports. Each band column's 48 new flops join one of chains 48 to 62
+       as one run (442 or 443 flops in those four chains), and chain 63 takes the AXI side's new
+       flop (99 flops) and now ends on an inverter, so every ``scan_out`` still repeats its
+       ``scan_in``. The list is ``views/scan_chains.txt`` beside the views, and the scan flush runs
+       on it.
+   * - Flops
+     - 193 more top scan flops (128 mask flops on four gated branches, 64 layer copies, one AXI
+       flag), 6,975 at the top
+   * - Leakage at TT
+     - the new cells add about 7 uW (1.125 GHz) and 9 uW (1.25 GHz) to the top
+
 Open items
 ==========
 

@@ -228,7 +228,10 @@ is scored as before.
 The mask acts only on the codes that the feeder drives into the tiles. The history and the readout
 keep the raw codes, so a masked layer can still be read out. Framing, layer numbers,
 ``hit_valid``, ``hit_close``, ``hit_run``, the counters and the timing of every port stay as in
-release 1.1. With every mask at 0 the partition works exactly as release 1.1.
+release 1.1. With every mask at 0 the partition works exactly as release 1.1. The masks add no
+pipeline stage. The sums take 8 of the 11 cycles that the latency limit allows, but the edge of
+each decision is fixed in the Gila-TTP interface, which chip integration uses, and a stage would
+move it.
 
 Each band column keeps its own copy of the layer register, which the hit input register edge
 loads with ``hit_layer``. Behind that edge the column selects each of its two octants' mask bit by
@@ -1483,9 +1486,9 @@ driver, so the released net gains one short load.
 Each column's mask gate takes its clock through a buffer of its own beside the driver of the
 column's gate tree, and drives the mask flops of each octant through a buffer. The layer copies
 clock every cycle, so each column's copies get a new leaf beside the driver of a register tree
-net that feeds leaves only. In columns 0 to 2 that net's leaves clock no hit input register. In
-column 3 every such net also feeds a leaf of the hit input registers, so the new leaf's short
-load is the only change above them. The clock arrival at every hit input register may move by at
+net that feeds leaves only, one whose leaves clock no hit input register where the column has
+one. Column 3 of the 1.125 GHz grade and columns 0 and 3 of the 1.25 GHz grade have none, and
+there the new leaf's short load is the only change above the hit input registers. The clock arrival at every hit input register may move by at
 most 0.5 ps at SS and FF (``make GRADE=... mask-arrivals``).
 
 Scan
@@ -1505,3 +1508,32 @@ setup, 11 ps of hold). The buffers beside released pins and the code gates keep 
 new and changed nets are torn up and routed again, the rows are filled, and the final stage
 extracts and times the top as the flow does. New cells start at RVT, and repair takes LVT or SLVT
 only where a path needs it.
+
+Goals
+-----
+
+The sign-off configurations of the changed tops, ``ttp_top_mask`` and ``ttp_top_1250mhz_mask``,
+include each grade's top limits unchanged and read the grade's released tile views. Their
+``[frozen]`` table starts from the top after the leakage ECO and keeps its ports, pins, pin order,
+outline, placement and clock tree. The clock tree's new cells and sinks (the mask gates, their
+buffers, the new leaves, the new flops) are excepted by name. Each configuration has two goals of
+its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - 1.125 GHz
+     - 1.25 GHz
+     - Derivation
+   * - Cells added, at most
+     - 3,000
+     - 3,000
+     - The changed cones bring about 1,160 cells, the new flops and gates 197, the port, tap and
+       clock buffers about 160, and repair adds up to about 1,200 buffers on long new nets.
+   * - Leakage at TT, at most
+     - 1.8400 mW
+     - 1.8590 mW
+     - The released top's figure in the sign-off of release 1.1 (1.8326 and 1.8487 mW) plus the
+       new cells' own, which the project's leakage session reads as 6.6 and 9.4 uW, rounded up.
+

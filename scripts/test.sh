@@ -53,7 +53,6 @@ step vectors vectors_current
 # The patched copy holds every released module, so its coverage and mutants stand for both. The released top
 # runs its lock, design and bench.
 function_checks() {
-    step top_function signoff_step "$out/top_function.signoff" run signoff/ttp_top.toml --only lock,design,bench -j 8 --out "$out/top_function"
     step mask_sources make mask-sources
     step mask_model python3 build/mask/src/model/test_model.py
     step mask_vectors mask_vectors_current
@@ -62,9 +61,11 @@ function_checks() {
     step latency make sim-latency
 }
 
-# Tile flow through placement, its equivalence and its floorplan targets, the top through placement, the
-# 1.25 GHz grade's tile through placement with its constraints, then the tile's function
+# The released top's lock, design and bench, the tile flow through placement, its equivalence and its floorplan
+# targets, the top through placement, the 1.25 GHz grade's tile through placement with its constraints, then the
+# tile's function
 flow_checks() {
+    step top_function signoff_step "$out/top_function.signoff" run signoff/ttp_top.toml --only lock,design,bench -j 8 --out "$out/top_function"
     step tile_place make tile-place
     step tile_equiv make tile-equiv
     step tile_floorplan make tile-check
@@ -82,9 +83,9 @@ flow_checks() {
 }
 
 # Run the two groups side by side
-# In a serial run the top's function took 838 s, the tile's 293 s and the layout steps 421 s. The function runs
-# take eight jobs and the layout flow about as many threads, and neither reads the other's results, so the
-# groups are balanced to about 14 minutes each.
+# In a serial run the top's whole function took 838 s, the tile's 293 s and the layout steps 421 s. The function
+# runs take eight jobs and the layout flow about as many threads, and neither reads the other's results, so the
+# patched top's whole function runs beside the released top's bench, the layout steps and the tile's function.
 function_checks &
 function_group=$!
 flow_checks &

@@ -70,3 +70,13 @@ start = "build/1250mhz/eco_flow/ttp_top/final.def"
 keep = ["clock_tree", "pins", "pin_order", "ports", "outline", "placement"]
 except = ["mask_eco*", "u_feeder.g_mask_column*", "u_axi.req_region*4*"]
 reason = "the clock tree gains each column's mask gate, its buffers and the new leaf of the layer copies, with the new flops as sinks, and the AXI side's new region flop joins its siblings' leaf"
+
+# The ECO's own goals (specification, section "Layer mask ECO"): the cells it adds, and TT leakage at most the
+# released top's (1.8487 mW in the sign-off of release 1.1) plus the new cells' own (9.4 uW in the leakage session)
+[[goal]]
+figure = "cells_added"
+max = 3000
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.8590

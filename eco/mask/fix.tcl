@@ -128,8 +128,10 @@ set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# Hold repair keeps the setup margin, since sign-off reads the paths from the hit ports a few ps later than
+# this session does.
 repair_timing -setup -setup_margin $eco_setup {*}$options
-repair_timing -hold -hold_margin $eco_hold {*}$options
+repair_timing -hold -hold_margin $eco_hold -setup_margin $eco_setup {*}$options
 report_scenes "new paths repaired"
 
 # Mend the released paths that the new wires slowed by threshold swaps alone
@@ -142,6 +144,11 @@ foreach inst [$block getInsts] {
     if {[regexp {^(clock_|clk|scan_out)} $name] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
     $inst setDoNotTouch 0
     incr released_open
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+        $net setDoNotTouch 0
+    }
 }
 puts "eco: $released_open released cells open to threshold swaps"
 repair_timing -setup -setup_margin 0 -sequence vt_swap {*}$options

@@ -455,8 +455,9 @@ proc nearest {candidates spot} {
     }
     return $best
 }
-# The new leaves are small, so the nets that they join barely change
-set leaf_master BUFx4f_ASAP7_75t_L
+# The new leaves are small, so the nets that they join barely change. A layer copy's leaf drives 16 flops and
+# needs a BUFx6f to keep the clock slew limit (a BUFx4f gave 67 ps at TT against 60 ps).
+set leaf_master BUFx6f_ASAP7_75t_L
 set gate_buffer_master BUFx4f_ASAP7_75t_L
 set clock_cells {}
 for {set column 0} {$column < 4} {incr column} {
@@ -514,7 +515,7 @@ for {set column 0} {$column < 4} {incr column} {
     # that net gains one short load and no released gate moves.
     set leaf clknet_0_clock_gates_${column}_net
     set root_driver [[[net_named $leaf] getFirstOutput] getInst]
-    set tap [odb::dbInst_create $block [master $leaf_master] "$prefix\_mask_gate_clock_$column"]
+    set tap [odb::dbInst_create $block [master $gate_buffer_master] "$prefix\_mask_gate_clock_$column"]
     [$tap findITerm A] connect [net_named $leaf]
     set net [odb::dbNet_create $block "$prefix\_mask_gate_clock_$column\_net"]
     [$tap findITerm Y] connect $net
