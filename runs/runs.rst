@@ -41,6 +41,9 @@ signoff-6          tile-g2  ECO         +10.7      0          +13.5      0      
 signoff-6          top-g2   ECO         +13.0      0          +7.4       0         0      6,649.6       37b19a0
 signoff-6          tile-g2  release     +10.7      0          +13.5      0         0      2,720.4       6824ff2
 signoff-6          top-g2   release     +13.0      0          +7.4       0         0      6,649.6       6824ff2
+timing-gaps-1      top-g2   analysis    +13.0      0          +7.0       n/a       n/a    n/a           ac53ce6
+mask-eco-1         top      mask ECO    +5.4       0          +2.1       0         0      6,825.0       cc35221
+mask-eco-1         top-g2   mask ECO    +0.3       0          +4.8       0         0      6,935.4       cc35221
 =================  =======  ==========  =========  =========  =========  ========  =====  ============  =====================
 
 
@@ -79,3 +82,8 @@ release 1.1's 1.125 GHz grade after the leakage ECO
 from the build of the clean run in ``signoff-6`` (commit 37b19a0). ``ttp_top_1250mhz_routed.png``
 is the same picture of the 1.25 GHz grade from that run (``make GRADE=1250mhz eco-top``),
 identical to its copy in that build.
+
+``ttp_top_mask_column.png`` is band column 3 of the 1.125 GHz top after the layer mask ECO
+(``build/mask_flow/ttp_top/final/column.png``, drawn by ``make mask`` with
+``flow/top/picture_column.tcl``) from the build of record ``mask-eco-1``; the feeder registers
+include the column's 48 new flops.

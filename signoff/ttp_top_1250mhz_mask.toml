@@ -1,6 +1,6 @@
 # Top level of the 1.25 GHz grade after the layer mask ECO, with the grade's tiles as released
 include = "signoff/ttp_top_1250mhz.limits.toml"
-design = "build/mask/design.json"
+design = "build/mask/design_1250mhz.json"
 patience = 3
 # axi_clk is divided from the core_clk source upstream and rises with every other core_clk edge,
 # so single-cycle paths between the two are timed as synchronous.

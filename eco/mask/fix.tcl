@@ -130,6 +130,17 @@ foreach inst [$block getInsts] {
 }
 # Hold repair keeps the setup margin, since sign-off reads the paths from the hit ports a few ps later than
 # this session does.
+# Slew and capacitance first, with room for sign-off's extraction, which read 4 % more slew on new nets. The
+# new clock nets are kept out, since the clock tree's new cells are the ECO's alone.
+foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK GCLK} || [$iterm getSigType] eq "CLOCK"} {
+            $net setDoNotTouch 1
+            break
+        }
+    }
+}
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $eco_setup {*}$options
 repair_timing -hold -hold_margin $eco_hold -setup_margin $eco_setup {*}$options
 report_scenes "new paths repaired"

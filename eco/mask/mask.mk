@@ -40,7 +40,14 @@ $(MASK_DESIGN): $(MASK_SRC)/rtl/filelist.f $(MASK_SRC)/tb/ttp_tb.sv $(MASK_CASES
 	@$(PYTHON) eco/mask/design.py --design design.json --sources $(MASK_SRC) --runs eco/mask/bench_runs.txt \
 		--cases eco/mask/cases --out $@
 
-mask-sources: $(MASK_DESIGN)
+# The 1.25 GHz grade's design file names its own clock periods and constraints
+MASK_DESIGN_1250MHZ := build/mask/design_1250mhz.json
+$(MASK_DESIGN_1250MHZ): $(MASK_SRC)/rtl/filelist.f $(MASK_SRC)/tb/ttp_tb.sv $(MASK_CASES) eco/mask/design.py \
+		eco/mask/bench_runs.txt designs/ttp_top_1250mhz.json
+	@$(PYTHON) eco/mask/design.py --design designs/ttp_top_1250mhz.json --sources $(MASK_SRC) \
+		--runs eco/mask/bench_runs.txt --cases eco/mask/cases --out $@
+
+mask-sources: $(MASK_DESIGN) $(MASK_DESIGN_1250MHZ)
 .PHONY: mask-sources
 
 # Synthesis of the patched top with the grade's settings
@@ -206,7 +213,7 @@ $(MASK_VIEWS)/ttp_top_%.lib: $(MASK_VIEWS)/ttp_top_func.sdc $(TILE_ECO_VIEWS)/tt
 
 MASK_LIBS := $(foreach corner,ss tt ff,$(MASK_VIEWS)/ttp_top_$(corner).lib)
 
-mask: $(MASK_DESIGN) $(MASK_TOP)/final.gds $(MASK_TOP)/final/routed.png $(MASK_TOP)/final/column.png
+mask: $(MASK_DESIGN) $(MASK_DESIGN_1250MHZ) $(MASK_TOP)/final.gds $(MASK_TOP)/final/routed.png $(MASK_TOP)/final/column.png
 mask-views: $(MASK_LIBS)
 .PHONY: mask mask-views
 

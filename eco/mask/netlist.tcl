@@ -455,9 +455,9 @@ proc nearest {candidates spot} {
     }
     return $best
 }
-# The new leaves are small, so the nets that they join barely change. A layer copy's leaf drives 16 flops and
-# needs a BUFx6f to keep the clock slew limit (a BUFx4f gave 67 ps at TT against 60 ps).
-set leaf_master BUFx6f_ASAP7_75t_L
+# A layer copy's leaf drives 16 flops and takes the register tree's own leaf buffer, since a BUFx4f and a BUFx6f
+# left 67 and 63 ps of clock slew at TT against the limit of 60 ps.
+set leaf_master BUFx12f_ASAP7_75t_L
 set gate_buffer_master BUFx4f_ASAP7_75t_L
 set clock_cells {}
 for {set column 0} {$column < 4} {incr column} {

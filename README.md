@@ -19,6 +19,19 @@ and the two weight memories. The 1.25 GHz grade's routed top is
 
 ## Status
 
+**Release 1.2 (layer masks) is in progress.** `LAYER_MASK0` to `LAYER_MASK7` are specified
+(specification, section "Layer masks"; interface, Register map), the RTL, bench and model changes
+are patches in `eco/mask/` that `make mask-sources` applies to copies, and `make GRADE=... mask`
+adds the change to each grade's released top as a functional ECO (specification, section "Layer
+mask ECO"). The sign-off runs of `ttp_top_mask` and `ttp_top_1250mhz_mask` on the working build
+are in the record [mask-eco-1](runs/mask-eco-1.rst). At 1.25 GHz 29 checks pass, equivalence
+with the resynthesized patched RTL among them, and only the leakage goal fails (1.8607 mW against
+1.859 mW, a goal derived from a reading lower than sign-off's). At 1.125 GHz 27 checks pass; equivalence left 99
+untouched registers undecided on a loaded machine, the frozen clock tree caught four repair buffers
+on a new clock net (the script is fixed, not yet rerun), and the leakage goal misses by 2 uW. The clean `make signoff` of
+release 1.2 and its `--release` runs have not been run yet. rtl/, tb/ and model/ are as released,
+and `signoff lock` passes.
+
 **Release 1.1: both speed grades are signed off after their leakage ECOs.** One `make signoff`
 from a clean checkout of commit 37b19a0 rebuilt both grades from the RTL, ran the leakage ECO of
 each level, wrote the views and gave `SIGNOFF PASS` for `ttp_tile_leak` and `ttp_top_leak`
@@ -64,8 +77,10 @@ equivalence tools, their versions and the step each one runs are listed in
 [tools/README.rst](tools/README.rst). Build results go to `build/`, best made a link to a cache
 folder.
 
-    make test                       # the CI checks, which .ci/run calls (about 17 to 20 minutes)
-    make signoff                    # both grades: build, leakage ECO, views, sign-off, own checks
+    make test                       # the CI checks, which .ci/run calls (1,288 s for commit cc35221 on a shared machine)
+    make signoff                    # both grades: build, both ECOs, views, sign-off of the final levels, own checks
+    make signoff-release-1-1        # release 1.1's configurations (tile and top after the leakage ECO) of both grades
+    make GRADE=1250mhz mask         # the layer mask ECO of one grade's top, then mask-views, mask-checks
     make GRADE=1250mhz TARGET       # any target for the 1.25 GHz grade, under build/1250mhz/
     signoff run signoff/ttp_tile_1250mhz_leak.toml --release
     signoff run signoff/ttp_top_1250mhz_leak.toml --release
@@ -85,7 +100,7 @@ the table of every make target.
 | `tb/` | the self-checking top-level testbench; `tb/checks/` the scan, reset and latency benches |
 | `model/`, `tests/cases/` | the bit-exact reference model and the vector generator, the generated test vectors |
 | `constraints/` | SDC by level and mode |
-| `eco/` | the leakage ECO script, its make rules and its planted faults |
+| `eco/` | the leakage ECO script, its make rules and its planted faults; `eco/mask/` the layer mask change: RTL, bench and model patches, generated vectors and the ECO scripts |
 | `flow/`, `scripts/` | layout scripts of both levels, and the floorplan, timing, clock, Vt, GDS and CI scripts |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the run table, a record of each run that decided something, the recorded figures |
@@ -93,13 +108,26 @@ the table of every make target.
 
 ## Open items
 
+Release 1.2, layer masks (record [mask-eco-1](runs/mask-eco-1.rst)):
+
+- The clock arrival at the hit input registers moves by up to +4 ps (1.125 GHz) and +16 ps
+  (1.25 GHz) at SS, against the review's limit of 0.5 ps, because the new wires beside the clock
+  trunk add to its capacitance. The port hold paths keep their slack.
+- Endpoints that share no net with the change lose up to 22 ps (1.125 GHz) and 33 ps (1.25 GHz) of
+  setup at SS, more than the record's tolerance of 2 % of the period, though all keep +56 ps or more.
+- Released registers that the new logic reads carry a buffer's load, up to 19 ps on their own paths.
+- The clean `make signoff` of release 1.2 and `signoff run --release` on the mask configurations
+  are still to run.
+
+Release 1.1:
+
 Nothing is open under the sign-off limits. The main remaining items are listed below, and the
 Gila-TTP release notes, section Open items, give them in full with the others.
 
 - The plan's clock targets are missed while the limits hold: 494 ps and 509 ps of insertion
   against 450 ps, and about 240 ps from the pin to the column taps against 200 ps.
-- Fast-corner hold at the top is thin, +3.5 ps and +7.8 ps, on input ports. At 800 ps the project's
-  timing reads less than sign-off on `accept_bin[10]`, and the gap was not traced.
+- Fast-corner hold at the top is thin, +3.5 ps and +7.8 ps, on input ports. The gap between the
+  project's timing and sign-off there is traced in [timing-gaps-1](runs/timing-gaps-1.rst).
 - After the ECO, setup sits near the ECO's margins (about 10 ps) in both grades.
 - The 1.25 GHz grade's `scan_en` multicycle rests on a requirement on the chip's test controller,
   with no proof or assertion, and its scan chains need their own test patterns.
