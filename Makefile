@@ -341,7 +341,7 @@ signoff:
 signoff-own:
 	@failed=""; \
 	$(MAKE) --no-print-directory mask-checks || failed="$$failed scripts and simulations"; \
-	$(MAKE) --no-print-directory signoff-scripts-faults eco-faults || failed="$$failed script-faults"; \
+	$(MAKE) --no-print-directory signoff-scripts-faults eco-faults mask-faults || failed="$$failed script-faults"; \
 	if [ -n "$$failed" ]; then echo "signoff-own: grade $(GRADE) failed:$$failed"; exit 1; fi; \
 	echo "signoff-own: grade $(GRADE), every script and simulation passed"
 

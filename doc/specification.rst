@@ -1484,7 +1484,9 @@ register or port whose value the new logic reads drives it through a buffer of i
 driver, so the released net gains one short load.
 
 Each column's mask gate takes its clock through a buffer of its own beside the driver of the
-column's gate tree, and drives the mask flops of each octant through a buffer. The layer copies
+column's gate tree, and drives the mask flops of each octant through a buffer. The two octants'
+buffers stand half a band apart, so the gate is an ``ICGx4`` (an ``ICGx1`` left 116.5 ps of
+clock slew at TT at their inputs, against the limit of 60 ps). The layer copies
 clock every cycle, so each column's copies get a new leaf beside the driver of a register tree
 net that feeds leaves only, one whose leaves clock no hit input register where the column has
 one. Column 3 of the 1.125 GHz grade and columns 0 and 3 of the 1.25 GHz grade have none, and
@@ -1503,11 +1505,21 @@ Repair and routing
 ------------------
 
 Only the new cells and the nets that they drive are repaired, first on the placement and then
-once more on the extracted wires of the routed ECO, with the margins of the leakage ECO (20 ps of
-setup, 11 ps of hold). The buffers beside released pins and the code gates keep their size. The
+in two rounds on the extracted wires of the routed ECO, each round routed again, with the margins
+of the leakage ECO (20 ps of setup, 11 ps of hold). The second round takes up what the first
+round's buffers lost once routed (21 ps on a new path into the AXI response register at
+1.25 GHz). The buffers beside released pins and the code gates keep their size. The
 new and changed nets are torn up and routed again, the rows are filled, and the final stage
 extracts and times the top as the flow does. New cells start at RVT, and repair takes LVT or SLVT
 only where a path needs it.
+
+The router also moves wires of nets that it was not asked to route, clock trunks among them. A
+second routing mode (``MASK_ROUTE_MODE=held``) holds every clock wire as a fixed shape and keeps
+routing blockages on the two tracks beside the long clock wires, routes the changed nets in a
+session of its own and splices their wires back into the design. It moved the clock arrival at
+the hit input registers less at 1.25 GHz and more at 1.125 GHz than the default mode, missed the
+0.5 ps limit at both grades, and cost released paths more setup (record: layer mask ECO, held
+routing), so the release is routed in the default mode.
 
 Goals
 -----
@@ -1532,8 +1544,14 @@ its own:
      - The changed cones bring about 1,160 cells, the new flops and gates 197, the port, tap and
        clock buffers about 160, and repair adds up to about 1,200 buffers on long new nets.
    * - Leakage at TT, at most
-     - 1.8400 mW
-     - 1.8590 mW
+     - 1.8449 mW
+     - 1.8655 mW
      - The released top's figure in the sign-off of release 1.1 (1.8326 and 1.8487 mW) plus the
-       new cells' own, which the project's leakage session reads as 6.6 and 9.4 uW, rounded up.
+       added cells' own leakage, each cell at the worst state that the kit's TT Liberty gives it,
+       rounded up to 0.1 uW (``make GRADE=... mask-vt`` prints it: 12.3 and 16.8 uW for the
+       cells of the released build). Sign-off weighs each state by the workload's duty, so the
+       added cells cannot leak more than this bound, and only a change in the released cells'
+       leakage (another master, or another duty in the workload) can break the goal. The first goals, 1.8400 and 1.8590 mW, took the new cells'
+       leakage from the project's session at its default duty, which reads less than sign-off's
+       (section "Leakage and its activity"), and both grades missed them by 2 uW.
 

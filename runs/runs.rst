@@ -58,7 +58,9 @@ endpoints under the grade's cut by cause, ``grade-groups-1`` is the grade's clos
 ``leakage-trace-1`` traces the project's leakage figure against sign-off's power check,
 ``signoff-5`` signs off the grade's closed levels, ``signoff-6`` is the run of release 1.1 with
 the grade's release runs, and ``eco-correlation-1`` measures the leakage ECO's timing error at
-800 ps endpoint by endpoint against the same session on sign-off's extraction.
+800 ps endpoint by endpoint against the same session on sign-off's extraction. ``mask-eco-1`` is
+the first working runs of the layer mask ECO, and ``mask-eco-2`` the routing that holds the clock
+network's wires, tried against the clock arrival limit of review item M2.
 
 Pictures
 --------

@@ -72,11 +72,12 @@ except = ["mask_eco*", "u_feeder.g_mask_column*", "u_axi.req_region*4*"]
 reason = "the clock tree gains each column's mask gate, its buffers and the new leaf of the layer copies, with the new flops as sinks, and the AXI side's new region flop joins its siblings' leaf"
 
 # The ECO's own goals (specification, section "Layer mask ECO"): the cells it adds, and TT leakage at most the
-# released top's (1.8487 mW in the sign-off of release 1.1) plus the new cells' own (9.4 uW in the leakage session)
+# released top's (1.8487 mW in the sign-off of release 1.1) plus the added cells' own at their worst state in the
+# kit's TT Liberty (16.8 uW, as make mask-vt prints it for this grade)
 [[goal]]
 figure = "cells_added"
 max = 3000
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.8590
+max = 1.8655

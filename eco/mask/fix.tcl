@@ -75,6 +75,26 @@ proc on_code_register {inst} {
     }
     string match "u_feeder.code*" [[[$net getFirstOutput] getInst] getName]
 }
+# With held routing (ECO_ROUTE_MODE=held), a new cell with a pin on a released net (tap and clock buffers, the
+# gates on the code registers, the ends of the scan runs) keeps its master and place, since routing after this
+# step leaves released wires alone.
+set held_routing [expr {[info exists ::env(ECO_ROUTE_MODE)] && $::env(ECO_ROUTE_MODE) eq "held"}]
+proc touches_released {inst} {
+    global released
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        foreach other [$net getITerms] {
+            if {[dict exists $released [[$other getInst] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
 set kept_cells {}
 set kept_nets {}
 foreach inst [$block getInsts] {
@@ -90,7 +110,8 @@ foreach net [$block getNets] {
 set open_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $released $name] || [string match mask_eco_tap_* $name] || [on_code_register $inst]} {
+    if {[dict exists $released $name] || [string match mask_eco_tap_* $name] || [on_code_register $inst]
+            || ($held_routing && [touches_released $inst])} {
         if {![[$inst getMaster] isFiller]} {
             $inst setDoNotTouch 1
         }
@@ -113,8 +134,12 @@ puts "eco: $open_cells new cells open to repair"
 # shift neighbours to seat its buffers.
 remove_fillers
 set statuses {}
+set places {}
 foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![[$inst getMaster] isFiller]} {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    if {([dict exists $released [$inst getName]] || ($held_routing && [$inst isDoNotTouch])) && [$inst getPlacementStatus] eq "PLACED"} {
         dict set statuses [$inst getName] PLACED
         $inst setPlacementStatus FIRM
     }
@@ -187,16 +212,33 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set report [open $out/fix_nets.txt w]
-puts $report [join [dict keys $nets] \n]
-close $report
-puts "eco: $swapped released cells swapped, [dict size $nets] nets of new or changed new cells to route again"
 
 detailed_placement -max_displacement {60 20}
 dict for {name status} $statuses {
     [$block findInst $name] setPlacementStatus $status
 }
 check_placement -verbose
+# A new cell that legalisation moved needs its nets routed again too: held routing sees no move, while the
+# router's incremental routing finds the moved pins itself
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} continue
+    if {[dict exists $released $name]} {
+        error "eco: released cell $name moved"
+    }
+    incr moved
+    if {!$held_routing} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set report [open $out/fix_nets.txt w]
+puts $report [join [dict keys $nets] \n]
+close $report
+puts "eco: $swapped released cells swapped, $moved new cells moved, [dict size $nets] nets of new, changed or moved new cells to route again"
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }

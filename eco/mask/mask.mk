@@ -70,7 +70,7 @@ MASK_COMMON := flow/libraries.tcl flow/corners.tcl flow/checks.tcl flow/dont_use
 	flow/top/columns.tcl flow/top/reports.tcl $(TOP_GRADE)
 mask_inputs = FLOW_TOP=ttp_top FLOW_SDC=$(TOP_SDC) ECO_SHIFT_SDC=constraints/ttp_top_shift.sdc \
 	ECO_RELEASED=$(MASK_TOP)/netlist/released.txt ECO_CHANGED_NETS=$(MASK_TOP)/netlist/changed_nets.txt \
-	FLOW_REPAIR_SETTINGS=tools/eco_settings.tcl $(top_eco_corners)
+	FLOW_REPAIR_SETTINGS=tools/eco_settings.tcl ECO_ROUTE_MODE=$(MASK_ROUTE_MODE) $(top_eco_corners)
 $(MASK_TOP)/%: private MACRO_LEFS = $(TOP_ECO_LEFS)
 $(MASK_TOP)/%: private MACRO_LIBS = $(TOP_MACRO_LIBS)
 
@@ -84,15 +84,23 @@ $(MASK_TOP)/netlist.sha: $(MASK_TOP)/plan/plan.txt FORCE
 	$(call mask_step_stamp,$< eco/mask/netlist.tcl)
 $(MASK_TOP)/repair.sha: $(MASK_TOP)/netlist/netlist.odb FORCE
 	$(call mask_step_stamp,$< eco/mask/repair.tcl)
+MASK_ROUTE = $(if $(filter held,$(MASK_ROUTE_MODE)),eco/mask/route_pick.tcl eco/mask/route_held.tcl \
+	eco/mask/route_fill.tcl eco/mask/wiring.py $(TOP_ECO)/final/final.def,eco/mask/route.tcl)
 $(MASK_TOP)/route.sha: $(MASK_TOP)/repair/repair.odb FORCE
-	$(call mask_step_stamp,$< eco/mask/route.tcl)
+	$(call mask_step_stamp,$< $(MASK_ROUTE))
 $(MASK_TOP)/extract.sha: $(MASK_TOP)/route/route.odb FORCE
 	$(call mask_step_stamp,$< flow/top/final.tcl)
 $(MASK_TOP)/fix.sha: $(MASK_TOP)/extract/final.odb FORCE
 	$(call mask_step_stamp,$< eco/mask/fix.tcl)
 $(MASK_TOP)/fix_route.sha: $(MASK_TOP)/fix/fix_placed.odb FORCE
-	$(call mask_step_stamp,$< eco/mask/route.tcl)
-$(MASK_TOP)/final.sha: $(MASK_TOP)/fix_route/route.odb FORCE
+	$(call mask_step_stamp,$< $(MASK_TOP)/fix/fix_nets.txt $(MASK_ROUTE))
+$(MASK_TOP)/extract2.sha: $(MASK_TOP)/fix_route/route.odb FORCE
+	$(call mask_step_stamp,$< flow/top/final.tcl)
+$(MASK_TOP)/fix2.sha: $(MASK_TOP)/extract2/final.odb FORCE
+	$(call mask_step_stamp,$< eco/mask/fix.tcl)
+$(MASK_TOP)/fix2_route.sha: $(MASK_TOP)/fix2/fix_placed.odb FORCE
+	$(call mask_step_stamp,$< $(MASK_TOP)/fix2/fix_nets.txt $(MASK_ROUTE))
+$(MASK_TOP)/final.sha: $(MASK_TOP)/fix2_route/route.odb FORCE
 	$(call mask_step_stamp,$< flow/top/final.tcl)
 
 # Changed cones: the patched netlist against the released database
@@ -123,11 +131,39 @@ $(MASK_TOP)/repair/repair.odb: $(MASK_TOP)/repair.sha
 	@grep -h "^eco: " $(@D)/repair.log
 
 # Routing of the new and changed nets, and extraction
+# Arguments: database, folder, and the list of nets after the last repairs (empty for the first routing).
+# MASK_ROUTE_MODE=router (the default): one session tears up the new and changed nets and routes them
+# incrementally; the router keeps other wires where it can, and moves some, clock trunks among them.
+# MASK_ROUTE_MODE=held: three sessions and two scripts, kept to repeat record mask-eco-2. The first picks the
+# nets to route and writes the design, the second routes them with the clock wires held (with keep-out
+# blockages beside them unless MASK_CLOCK_KEEPOUT=0), the third reads the spliced design back, fills and
+# checks it. Neither meets the clock arrival limit of review item M2, and the held routing costs released
+# paths more setup (record mask-eco-2).
+MASK_ROUTE_MODE ?= router
+MASK_CLOCK_KEEPOUT ?= 2
+define mask_route_router
+@$(mask_inputs) FLOW_DB=$(1) ECO_ROUTE_NETS=$(3) $(call layout,eco/mask/route.tcl,$(2),route) \
+	|| (tail -20 $(2)/route.log; exit 1)
+@grep -h "^eco: " $(2)/route.log
+endef
+define mask_route_held
+@$(mask_inputs) FLOW_DB=$(1) ECO_ROUTE_NETS=$(3) $(call layout,eco/mask/route_pick.tcl,$(2),route) \
+	|| (tail -20 $(2)/route.log; exit 1)
+@$(PYTHON) eco/mask/wiring.py grown --released-def $(TOP_ECO)/final/final.def --current-def $(2)/held.def \
+	--nets $(2)/route_nets.txt --out $(2)/grown.txt $(if $(3),--listed)
+@$(mask_inputs) ECO_HELD_DEF=$(2)/held.def ECO_ROUTE_LIST=$(2)/route_nets.txt ECO_GROWN=$(2)/grown.txt ECO_HOLD=clock \
+	ECO_CLOCK_KEEPOUT=$(MASK_CLOCK_KEEPOUT) \
+	$(call layout,eco/mask/route_held.tcl,$(2),route_held) || (tail -20 $(2)/route_held.log; exit 1)
+@$(PYTHON) eco/mask/wiring.py splice --held-def $(2)/held.def --routed-def $(2)/routed.def \
+	--nets $(2)/regular_nets.txt --branches $(2)/branches.txt --out $(2)/spliced.def
+@$(mask_inputs) ECO_SPLICED_DEF=$(2)/spliced.def ECO_DESIGN_FACTS=$(2)/design_facts.txt \
+	$(call layout,eco/mask/route_fill.tcl,$(2),route_fill) || (tail -20 $(2)/route_fill.log; exit 1)
+@grep -h "^eco: " $(2)/route.log $(2)/route_held.log $(2)/route_fill.log
+endef
 $(MASK_TOP)/route/route.odb: $(MASK_TOP)/route.sha
 	@echo "mask: routing"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@$(mask_inputs) FLOW_DB=$(MASK_TOP)/repair/repair.odb $(call layout,eco/mask/route.tcl,$(@D),route) || (tail -20 $(@D)/route.log; exit 1)
-	@grep -h "^eco: " $(@D)/route.log
+	$(call mask_route_$(MASK_ROUTE_MODE),$(MASK_TOP)/repair/repair.odb,$(@D),)
 
 $(MASK_TOP)/extract/final.odb: $(MASK_TOP)/extract.sha
 	@echo "mask: extraction of the routed ECO"
@@ -135,7 +171,10 @@ $(MASK_TOP)/extract/final.odb: $(MASK_TOP)/extract.sha
 	@$(mask_inputs) FLOW_DB=$(MASK_TOP)/route/route.odb $(call layout,flow/top/final.tcl,$(@D),final) || (tail -20 $(@D)/final.log; exit 1)
 	@$(call top_stage_lines,$(@D)/final.log) | grep "^final: [sf]"
 
-# Last repairs on the extracted wires, routed again
+# Last repairs on the extracted wires, routed again, in two rounds
+# The buffers of the first round's repairs lengthen their nets once routed, and a new path into the AXI
+# response register lost 21 ps between the repair and the routing at 1.25 GHz; the second round repairs on
+# the routed first round.
 $(MASK_TOP)/fix/fix_placed.odb: $(MASK_TOP)/fix.sha
 	@echo "mask: last repairs"
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -146,15 +185,31 @@ $(MASK_TOP)/fix/fix_placed.odb: $(MASK_TOP)/fix.sha
 $(MASK_TOP)/fix_route/route.odb: $(MASK_TOP)/fix_route.sha
 	@echo "mask: routing after the last repairs"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@$(mask_inputs) FLOW_DB=$(MASK_TOP)/fix/fix_placed.odb ECO_ROUTE_NETS=$(MASK_TOP)/fix/fix_nets.txt \
-		$(call layout,eco/mask/route.tcl,$(@D),route) || (tail -20 $(@D)/route.log; exit 1)
-	@grep -h "^eco: " $(@D)/route.log
+	$(call mask_route_$(MASK_ROUTE_MODE),$(MASK_TOP)/fix/fix_placed.odb,$(@D),$(MASK_TOP)/fix/fix_nets.txt)
+
+$(MASK_TOP)/extract2/final.odb: $(MASK_TOP)/extract2.sha
+	@echo "mask: extraction after the first round of last repairs"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(mask_inputs) FLOW_DB=$(MASK_TOP)/fix_route/route.odb $(call layout,flow/top/final.tcl,$(@D),final) || (tail -20 $(@D)/final.log; exit 1)
+	@$(call top_stage_lines,$(@D)/final.log) | grep "^final: [sf]"
+
+$(MASK_TOP)/fix2/fix_placed.odb: $(MASK_TOP)/fix2.sha
+	@echo "mask: last repairs, second round"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(mask_inputs) FLOW_DB=$(MASK_TOP)/fix_route/route.odb FLOW_SPEF=$(MASK_TOP)/extract2/ttp_top.spef \
+		$(call layout,eco/mask/fix.tcl,$(@D),fix) || (tail -20 $(@D)/fix.log; exit 1)
+	@grep -h "^eco: " $(@D)/fix.log
+
+$(MASK_TOP)/fix2_route/route.odb: $(MASK_TOP)/fix2_route.sha
+	@echo "mask: routing after the second round"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call mask_route_$(MASK_ROUTE_MODE),$(MASK_TOP)/fix2/fix_placed.odb,$(@D),$(MASK_TOP)/fix2/fix_nets.txt)
 
 # Extract and time the final database by the flow's own final stage
 $(MASK_TOP)/final/final.def: $(MASK_TOP)/final.sha
 	@echo "final: ttp_top after the layer mask ECO"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@$(mask_inputs) FLOW_DB=$(MASK_TOP)/fix_route/route.odb $(call layout,flow/top/final.tcl,$(@D),final) || (tail -20 $(@D)/final.log; exit 1)
+	@$(mask_inputs) FLOW_DB=$(MASK_TOP)/fix2_route/route.odb $(call layout,flow/top/final.tcl,$(@D),final) || (tail -20 $(@D)/final.log; exit 1)
 	@$(call top_stage_lines,$(@D)/final.log)
 
 $(MASK_TOP)/final.def: $(MASK_TOP)/final/final.def
@@ -265,10 +320,20 @@ mask-compare: $(MASK_VIEWS)/ttp_top_func.sdc $(TOP_ECO_VIEWS)/ttp_top_func.sdc $
 	if [ $$failed = 0 ]; then echo "mask-compare: PASS"; else echo "mask-compare: FAIL"; exit 1; fi
 .PHONY: mask-compare
 
-# Vt mix of the changed top and its leakage at TT against the released top's, each from the leakage session
+# Vt mix of the changed top and its leakage at TT against the released top's, each from the leakage session,
+# and the bound of the sign-off configuration's leakage goal: the released top's sign-off figure (release 1.1, records
+# eco-1 and signoff-6) plus the added cells' own leakage at their worst state in the kit's TT Liberty
+MASK_RELEASED_LEAKAGE_MW_1125mhz := 1.8326
+MASK_RELEASED_LEAKAGE_MW_1250mhz := 1.8487
+MASK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ,\
+	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))))
 mask-vt: CHECK_FLOW = $(ECO_BUILD)
-mask-vt: $(MASK_VIEWS)/ttp_top_func.sdc $(TOP_ECO_VIEWS)/ttp_top_func.sdc scripts/vt_mix.py scripts/leakage.tcl
+mask-vt: $(MASK_VIEWS)/ttp_top_func.sdc $(TOP_ECO_VIEWS)/ttp_top_func.sdc scripts/vt_mix.py scripts/leakage.tcl \
+		scripts/added_leakage.py
 	@failed=0; mkdir -p $(MASK_CHECKS); \
+	$(PYTHON) scripts/added_leakage.py --released-def $(TOP_ECO)/final/final.def --def $(MASK_TOP)/final.def \
+		--released-mw $(MASK_RELEASED_LEAKAGE_MW_$(GRADE)) --liberty $(MASK_TT_LIBS) \
+		| tee $(MASK_CHECKS)/leakage_goal.txt; [ $${PIPESTATUS[0]} = 0 ] || failed=1; \
 	$(PYTHON) scripts/vt_mix.py $(MASK_TOP)/final.def --level ttp_top --max-slvt $(SLVT_LIMIT) --min-rvt $(RVT_FLOOR) \
 		| tee $(MASK_CHECKS)/mix.txt; [ $${PIPESTATUS[0]} = 0 ] || failed=1; \
 	$(call timing_check,scripts/leakage.tcl,ttp_top,func,TT,$(MASK_CHECKS)/leakage_before,$(mask_released_views)) || failed=1; \
@@ -291,3 +356,21 @@ mask-checks: $(MASK_LIBS) $(TILE_ECO_LIBS)
 	if [ -n "$$failed" ]; then echo "mask-checks: grade $(GRADE) failed:$$failed"; exit 1; fi; \
 	echo "mask-checks: grade $(GRADE), every script and simulation passed"
 .PHONY: mask-vt mask-checks
+
+# The ECO's own scripts on spoiled inputs
+# The routing splice must stop on a routed net that lost a pin, a grown net without its routed branch and a
+# listed net that still holds released wires; the leakage goal's bound must stop on a top that lost a released
+# cell.
+mask-faults:
+	@failed=0; mkdir -p $(MASK_CHECKS)/faults; \
+	$(PYTHON) eco/mask/wiring_faults.py --wiring eco/mask/wiring.py --out $(MASK_CHECKS)/faults/wiring || failed=1; \
+	awk '/^COMPONENTS /{inside=1} inside && !done && /^ *- / && !/FILLER|TAPCELL/ {done=1; next} {print}' \
+		$(MASK_TOP)/final.def > $(MASK_CHECKS)/faults/lost_cell.def; \
+	if $(PYTHON) scripts/added_leakage.py --released-def $(TOP_ECO)/final/final.def \
+			--def $(MASK_CHECKS)/faults/lost_cell.def --released-mw 1 --liberty $(MASK_TT_LIBS) \
+			> $(MASK_CHECKS)/faults/lost_cell.log 2>&1; then \
+		echo "mask-faults: a lost released cell was not caught"; failed=1; \
+	elif grep -h "released cells are gone" $(MASK_CHECKS)/faults/lost_cell.log | sed "s/^/mask-faults: caught: /" | grep .; then :; \
+	else echo "mask-faults: the leakage bound failed, but not on its check"; tail -3 $(MASK_CHECKS)/faults/lost_cell.log; failed=1; fi; \
+	if [ $$failed = 0 ]; then echo "mask-faults: every fault caught"; else echo "mask-faults: FAIL"; exit 1; fi
+.PHONY: mask-faults

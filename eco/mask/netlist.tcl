@@ -459,6 +459,9 @@ proc nearest {candidates spot} {
 # left 67 and 63 ps of clock slew at TT against the limit of 60 ps.
 set leaf_master BUFx12f_ASAP7_75t_L
 set gate_buffer_master BUFx4f_ASAP7_75t_L
+# The mask gate drives the buffers of both its octants, which stand half a band apart: synthesis's ICGx1 left
+# 116.5 ps of clock slew at their inputs at TT, so the gate takes the strongest gate of its threshold.
+set strong_gate_master ICGx4_ASAP7_75t_R
 set clock_cells {}
 for {set column 0} {$column < 4} {incr column} {
     # Gate tree leaves: nets that drive the column's clock gates
@@ -509,6 +512,7 @@ for {set column 0} {$column < 4} {incr column} {
     # The column's mask gate
     set gate_name "u_feeder.g_mask_column\\\[$column\\\].u_mask_gate.u_icg"
     set gate [inst_named $gate_name]
+    $gate swapMaster [master $strong_gate_master]
     set middle [dict get $middles $column]
     dict set spots $gate_name $middle
     # The gate takes its clock through a buffer of its own beside the driver of the gate tree's first net, so
