@@ -374,9 +374,10 @@ ids M1 and M2 are this review's own.
        limit.
      - Flat timing at SS with the tiles at both grades after the ECO, with the worst path into
        each tile's ``hit_code`` pins before and after (record: layer mask ECO of both grades)
-     - The worst path through the hit pins of every tile keeps +56.5 ps or more at 889 ps and
-       +87.6 ps or more at 800 ps in flat timing at SS, and starts at a layer copy or a mask flop.
-       Closed in flat timing; the sign-off runs are in the record.
+     - The worst path through the hit pins of every tile keeps +135.5 ps or more at 889 ps and
+       +81.3 ps or more at 800 ps in flat timing at SS, and starts at a layer copy (record: layer
+       mask ECO of both grades, sign-off of the working build). Closed in flat timing and in
+       sign-off's timing at both grades.
    * - M2
      - New flops on the feeder leaves would take the hit inputs' hold below zero.
        ``hit_o6_code[7]`` to ``u_feeder.code[295]`` holds by +3.5 ps at FF in the 1.125 GHz grade.
@@ -390,10 +391,12 @@ ids M1 and M2 are this review's own.
        clock no hit input register. No sink joins a leaf that clocks a hit input register, and
        the clock arrival at every hit input register may move by at most 0.5 ps.
      - The clock arrival at every hit input register at SS and FF before and after the ECO, and
-       the five worst hold paths of the top's hold record timed again, at both grades (record:
-       layer mask ECO of both grades)
+       the five worst hold paths of the top's hold record timed again, at both grades (records:
+       layer mask ECO of both grades, sign-off of the working build; held routing against the
+       clock arrival limit)
      - No sink joined a leaf of a hit input register, and the five worst hold paths keep their
-       slack (+3.7 ps or more at 1.125 GHz, at most 1.4 ps lower at 1.25 GHz with +22.9 ps or
-       more). The arrival limit of 0.5 ps is missed: the whole tree moves by up to +4.2 ps
-       (1.125 GHz) and +15.8 ps (1.25 GHz) at SS, because new wires beside the trunk add to its
-       capacitance. Open.
+       slack (+3.37 ps or more at 1.125 GHz, at most 2.1 ps lower at 1.25 GHz with +22.2 ps or
+       more). The arrival limit of 0.5 ps is missed: the whole tree moves by up to +5.1 ps
+       (1.125 GHz) and +16.2 ps (1.25 GHz) at SS. The trunk's nets gain 0.5 to 2.3 fF of
+       coupling from new and moved wires beside them; holding every clock wire and keeping the
+       two tracks beside them free left +6.3 and +11.7 ps and cost released paths setup. Open.

@@ -44,6 +44,8 @@ signoff-6          top-g2   release     +13.0      0          +7.4       0      
 timing-gaps-1      top-g2   analysis    +13.0      0          +7.0       n/a       n/a    n/a           ac53ce6
 mask-eco-1         top      mask ECO    +5.4       0          +2.1       0         0      6,825.0       cc35221
 mask-eco-1         top-g2   mask ECO    +0.3       0          +4.8       0         0      6,935.4       cc35221
+mask-eco-3         top      mask ECO    +0.9       0          +3.2       0         0      6,824.6       6be3b98
+mask-eco-3         top-g2   mask ECO    +3.2       0          +5.5       0         0      6,947.0       6be3b98
 =================  =======  ==========  =========  =========  =========  ========  =====  ============  =====================
 
 
@@ -60,7 +62,8 @@ endpoints under the grade's cut by cause, ``grade-groups-1`` is the grade's clos
 the grade's release runs, and ``eco-correlation-1`` measures the leakage ECO's timing error at
 800 ps endpoint by endpoint against the same session on sign-off's extraction. ``mask-eco-1`` is
 the first working runs of the layer mask ECO, and ``mask-eco-2`` the routing that holds the clock
-network's wires, tried against the clock arrival limit of review item M2.
+network's wires, tried against the clock arrival limit of review item M2, and ``mask-eco-3`` the
+sign-off of both grades' working build.
 
 Pictures
 --------
@@ -87,5 +90,5 @@ identical to its copy in that build.
 
 ``ttp_top_mask_column.png`` is band column 3 of the 1.125 GHz top after the layer mask ECO
 (``build/mask_flow/ttp_top/final/column.png``, drawn by ``make mask`` with
-``flow/top/picture_column.tcl``) from the build of record ``mask-eco-1``; the feeder registers
+``flow/top/picture_column.tcl``) from the build of record ``mask-eco-3``; the feeder registers
 include the column's 48 new flops.

@@ -1,7 +1,9 @@
 # Top level of the 1.125 GHz grade after the layer mask ECO, with the grade's tiles as released
 include = "signoff/ttp_top.limits.toml"
 design = "build/mask/design.json"
-patience = 3
+# At 3 the equivalence proof of the changed top stopped on its time limit after 30 minutes with 100 of the
+# perceptron's product registers undecided, while the 1.25 GHz top's finished (record mask-eco-3)
+patience = 5
 # axi_clk is divided from the core_clk source upstream and rises with every other core_clk edge,
 # so single-cycle paths between the two are timed as synchronous.
 related_clocks = [["core_clk", "axi_clk"]]

@@ -23,14 +23,15 @@ and the two weight memories. The 1.25 GHz grade's routed top is
 (specification, section "Layer masks"; interface, Register map), the RTL, bench and model changes
 are patches in `eco/mask/` that `make mask-sources` applies to copies, and `make GRADE=... mask`
 adds the change to each grade's released top as a functional ECO (specification, section "Layer
-mask ECO"). The sign-off runs of `ttp_top_mask` and `ttp_top_1250mhz_mask` on the working build
-are in the record [mask-eco-1](runs/mask-eco-1.rst). At 1.25 GHz 29 checks pass, equivalence
-with the resynthesized patched RTL among them, and only the leakage goal fails (1.8607 mW against
-1.859 mW, a goal derived from a reading lower than sign-off's). At 1.125 GHz 27 checks pass; equivalence left 99
-untouched registers undecided on a loaded machine, the frozen clock tree caught four repair buffers
-on a new clock net (the script is fixed, not yet rerun), and the leakage goal misses by 2 uW. The clean `make signoff` of
-release 1.2 and its `--release` runs have not been run yet. rtl/, tb/ and model/ are as released,
-and `signoff lock` passes.
+mask ECO"). On a working build with the scripts of commit 6be3b98, `signoff run` gave `SIGNOFF PASS` for
+`ttp_top_1250mhz_mask` (30 passed; setup +3.2 ps, hold +5.5 ps, 2,637 cells added, TT leakage
+1.8621 mW). `ttp_top_mask` passed 29 checks and failed equivalence alone: two of the perceptron's
+product registers, which the change does not touch, stay undecided at the solver's effort limit
+(setup +0.9 ps, hold +3.2 ps, 2,318 cells added, TT leakage 1.8487 mW; record
+[mask-eco-3](runs/mask-eco-3.rst)). The clock arrival limit of review item M2 and the slack
+tolerance of untouched endpoints are missed (Open items). The clean `make signoff` of release 1.2
+and its `--release` runs have not run yet. rtl/, tb/ and model/ are as released, and `signoff lock`
+passes.
 
 **Release 1.1: both speed grades are signed off after their leakage ECOs.** One `make signoff`
 from a clean checkout of commit 37b19a0 rebuilt both grades from the RTL, ran the leakage ECO of
@@ -77,13 +78,13 @@ equivalence tools, their versions and the step each one runs are listed in
 [tools/README.rst](tools/README.rst). Build results go to `build/`, best made a link to a cache
 folder.
 
-    make test                       # the CI checks, which .ci/run calls (1,288 s for commit cc35221 on a shared machine)
+    make test                       # the CI checks, which .ci/run calls (1,104 s for commit 6be3b98 on a shared machine)
     make signoff                    # both grades: build, both ECOs, views, sign-off of the final levels, own checks
     make signoff-release-1-1        # release 1.1's configurations (tile and top after the leakage ECO) of both grades
     make GRADE=1250mhz mask         # the layer mask ECO of one grade's top, then mask-views, mask-checks
     make GRADE=1250mhz TARGET       # any target for the 1.25 GHz grade, under build/1250mhz/
-    signoff run signoff/ttp_tile_1250mhz_leak.toml --release
-    signoff run signoff/ttp_top_1250mhz_leak.toml --release
+    signoff run signoff/ttp_top_mask.toml --release
+    signoff run signoff/ttp_top_1250mhz_mask.toml --release
 
 `make signoff` compares both grades with their records, and the release runs need its build.
 `make views` writes the hand-off views of both levels, which the Gila-TTP integration notes list
@@ -108,16 +109,22 @@ the table of every make target.
 
 ## Open items
 
-Release 1.2, layer masks (record [mask-eco-1](runs/mask-eco-1.rst)):
+Release 1.2, layer masks (records [mask-eco-1](runs/mask-eco-1.rst) to
+[mask-eco-3](runs/mask-eco-3.rst)):
 
-- The clock arrival at the hit input registers moves by up to +4 ps (1.125 GHz) and +16 ps
-  (1.25 GHz) at SS, against the review's limit of 0.5 ps, because the new wires beside the clock
-  trunk add to its capacitance. The port hold paths keep their slack.
-- Endpoints that share no net with the change lose up to 22 ps (1.125 GHz) and 33 ps (1.25 GHz) of
-  setup at SS, more than the record's tolerance of 2 % of the period, though all keep +56 ps or more.
-- Released registers that the new logic reads carry a buffer's load, up to 19 ps on their own paths.
-- The clean `make signoff` of release 1.2 and `signoff run --release` on the mask configurations
-  are still to run.
+- The clock reaches the hit input registers later than in the released top, by up to +5.1 ps
+  (1.125 GHz) and +16.2 ps (1.25 GHz) at SS, against the review's limit of 0.5 ps (review item
+  M2). New and moved wires beside the clock trunk add to its load; routing with the clock wires
+  held and tracks kept free beside them (`MASK_ROUTE_MODE=held`) moved it less only at 1.25 GHz
+  and cost released paths setup, so it is not used. The port hold paths keep their slack.
+- Endpoints that share no net with the change lose up to 26.2 ps (1.125 GHz) and 30.2 ps
+  (1.25 GHz) of setup at SS, more than the record's tolerance of 2 % of the period.
+- Released registers that the new logic reads carry a buffer's load.
+- Equivalence of the 1.125 GHz changed top: two product registers of the perceptron stay
+  undecided (record mask-eco-3).
+- The clean `make signoff` of release 1.2 and `signoff run --release` on both mask
+  configurations are still to run. Setup at sign-off keeps +0.9 ps (1.125 GHz) and +3.2 ps
+  (1.25 GHz).
 
 Release 1.1:
 
@@ -138,4 +145,4 @@ Gila-TTP release notes, section Open items, give them in full with the others.
   equivalent.
 - After an accept at the age limit the readout receiver may hold `rd_ready` low for 26 cycles in
   all during a packet, or up to 51 cycles in one stretch, below the plan's 64.
-- `make test` takes 17 to 20 minutes, close to the 20-minute aim.
+- `make test` takes 17 to 22 minutes, close to the 20-minute aim.
