@@ -6,7 +6,8 @@ scripts of commit 6be3b98 (default routing, two rounds of last repairs, ``ICGx4`
 ``make GRADE=... mask-checks`` of each grade (flat timing and the other own scripts, Vt mix and
 leakage, arrivals, slacks against the released top, scan flush, four-state reset and latency
 simulations), then ``signoff run signoff/ttp_top_1250mhz_mask.toml -j 8 --record`` and
-``signoff run signoff/ttp_top_mask.toml -j 8 --record`` one after the other, each reading its
+``signoff run signoff/ttp_top_mask.toml -j 8 --record`` one after the other, and last
+``signoff run signoff/ttp_top_1250mhz_mask.toml -j 12 --release`` of commit e06a86e on the same build, each reading its
 grade's tile run of ``ttp_tile_leak`` / ``ttp_tile_1250mhz_leak`` (record mask-eco-1; the tiles are
 those of release 1.1 and were not rebuilt). These are runs on the working build, not the clean
 release run that ``make signoff`` makes.
@@ -29,6 +30,11 @@ Verdicts
     ERROR equiv        5 of 6 items passed
             error registers: 2 of 6975 registers' next states are undecided:
             u_classifier.u_perceptron.product[4][8], u_classifier.u_perceptron.product[7][8]
+
+    ttp_top_1250mhz_mask with --release, the goal at 1.8644 mW:
+    PASS  goals        4 of 4 items passed (leakage_power_mw 1.8621, at most 1.8644)
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ttp_top_1250mhz_mask: 31 passed; not applicable: antenna, rebuilt, faults
 
 The equivalence proof of the 1.125 GHz top stopped on its time limit: its solver wrote no log
 and no result 30 minutes after it started, while the 1.25 GHz top's finished in the same

@@ -46,6 +46,7 @@ mask-eco-1         top      mask ECO    +5.4       0          +2.1       0      
 mask-eco-1         top-g2   mask ECO    +0.3       0          +4.8       0         0      6,935.4       cc35221
 mask-eco-3         top      mask ECO    +0.9       0          +3.2       0         0      6,824.6       6be3b98
 mask-eco-3         top-g2   mask ECO    +3.2       0          +5.5       0         0      6,947.0       6be3b98
+mask-eco-3         top-g2   release     +3.2       0          +5.5       0         0      6,947.0       e06a86e
 =================  =======  ==========  =========  =========  =========  ========  =====  ============  =====================
 
 

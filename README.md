@@ -25,12 +25,12 @@ are patches in `eco/mask/` that `make mask-sources` applies to copies, and `make
 adds the change to each grade's released top as a functional ECO (specification, section "Layer
 mask ECO"). On a working build with the scripts of commit 6be3b98, `signoff run` gave `SIGNOFF PASS` for
 `ttp_top_1250mhz_mask` (30 passed; setup +3.2 ps, hold +5.5 ps, 2,637 cells added, TT leakage
-1.8621 mW). `ttp_top_mask` passed 29 checks and failed equivalence alone: two of the perceptron's
+1.8621 mW), and `signoff run --release` passed on it too (31 passed, record compared). `ttp_top_mask` passed 29 checks and failed equivalence alone: two of the perceptron's
 product registers, which the change does not touch, stay undecided at the solver's effort limit
 (setup +0.9 ps, hold +3.2 ps, 2,318 cells added, TT leakage 1.8487 mW; record
 [mask-eco-3](runs/mask-eco-3.rst)). The clock arrival limit of review item M2 and the slack
 tolerance of untouched endpoints are missed (Open items). The clean `make signoff` of release 1.2
-and its `--release` runs have not run yet. rtl/, tb/ and model/ are as released, and `signoff lock`
+and the `--release` runs after it have not run yet. rtl/, tb/ and model/ are as released, and `signoff lock`
 passes.
 
 **Release 1.1: both speed grades are signed off after their leakage ECOs.** One `make signoff`
@@ -123,7 +123,8 @@ Release 1.2, layer masks (records [mask-eco-1](runs/mask-eco-1.rst) to
 - Equivalence of the 1.125 GHz changed top: two product registers of the perceptron stay
   undecided (record mask-eco-3).
 - The clean `make signoff` of release 1.2 and `signoff run --release` on both mask
-  configurations are still to run. Setup at sign-off keeps +0.9 ps (1.125 GHz) and +3.2 ps
+  configurations after it are still to run (the working build's 1.25 GHz top passed
+  `--release`). Setup at sign-off keeps +0.9 ps (1.125 GHz) and +3.2 ps
   (1.25 GHz).
 
 Release 1.1:
