@@ -78,7 +78,7 @@ equivalence tools, their versions and the step each one runs are listed in
 [tools/README.rst](tools/README.rst). Build results go to `build/`, best made a link to a cache
 folder.
 
-    make test                       # the CI checks, which .ci/run calls (1,104 s for commit 6be3b98 on a shared machine)
+    make test                       # the CI checks, which .ci/run calls (958 s for commit dc174f6 on an idle machine)
     make signoff                    # both grades: build, both ECOs, views, sign-off of the final levels, own checks
     make signoff-release-1-1        # release 1.1's configurations (tile and top after the leakage ECO) of both grades
     make GRADE=1250mhz mask         # the layer mask ECO of one grade's top, then mask-views, mask-checks
@@ -146,4 +146,4 @@ Gila-TTP release notes, section Open items, give them in full with the others.
   equivalent.
 - After an accept at the age limit the readout receiver may hold `rd_ready` low for 26 cycles in
   all during a packet, or up to 51 cycles in one stretch, below the plan's 64.
-- `make test` takes 17 to 22 minutes, close to the 20-minute aim.
+- `make test` takes 16 to 22 minutes, close to the 20-minute aim.
