@@ -48,7 +48,12 @@ read_rtl -top $top {*}$boxes {*}$files
 read_sdc -read_dir /opt/signoff $constraints
 
 # Build
-synthesize -stages $out/stages
+# SYNTH_LIKE names the choices of an earlier run, so that operators are built as they were there.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $out/stages {*}$like
 
 # Report
 report_results > $out/results.rpt
@@ -56,6 +61,7 @@ report_cell_usage -flat > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt
 report_estimate > $out/estimate.rpt
 report_self_check > $out/self_check.rpt
+report_choices > $out/choices.txt
 
 # Write
 write_netlist $out/$top.v
