@@ -24,6 +24,7 @@ GRADE_PERIOD := $(grade_period_$(GRADE))
 BUILD := $(GRADE_ROOT)/flow
 
 include tools/flow.mk
+include tools/synth.mk
 
 # Levels
 LEVELS := ttp_tile
@@ -71,7 +72,7 @@ $$($(1)_dir)/synth/$(1).v: $$($(1)_dir)/synth.sha
 	@rm -rf $$(@D) && mkdir -p $$(@D)
 	@printf '%s\n' $$($(1)_rtl) > $$(@D)/files.f
 	@$$(call synthesize,$(1),$$(@D)/files.f,$$($(1)_sdc),$$(@D)) || (tail -20 $$(@D)/synth.log; exit 1)
-	@grep -h "FLOW-040" $$(@D)/synth.log
+	@$$(call synth_summary,$$(@D))
 
 $$($(1)_dir)/floorplan.sha: $$($(1)_dir)/synth/$(1).v $$($(1)_macro_lefs) FORCE
 	$$(call stamp,$$< $$($(1)_macro_lefs) $$($(1)_sdc) $$($(1)_layout) flow/$$($(1)_short)/floorplan.tcl flow/$$($(1)_short)/pdn.tcl flow/scan_swap.tcl tools/flow.mk)

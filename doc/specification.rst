@@ -1544,16 +1544,19 @@ its own:
      - The changed cones bring about 1,160 cells, the new flops and gates 197, the port, tap and
        clock buffers about 160, and repair adds up to about 1,200 buffers on long new nets.
    * - Leakage at TT, at most
-     - 1.8509 mW
-     - 1.8644 mW
+     - 1.8500 mW
+     - 1.8717 mW
      - The released top's figure in the sign-off of release 1.1 (1.8326 and 1.8487 mW) plus the
        added cells' own leakage, each cell at the worst state that the kit's TT Liberty gives it,
-       rounded up to 0.1 uW (``make GRADE=... mask-vt`` prints it: 18.3 and 15.7 uW for the
-       cells of the signed-off build). Sign-off weighs each state by the workload's duty, so the
-       added cells cannot leak more than this bound, and only a change in the released cells'
-       leakage (another master, or another duty in the workload) can break the goal. The bound
-       follows the added cells, so a change of the ECO that adds others sets the goal again from
-       its build. The first goals, 1.8400 and 1.8590 mW, took the new cells' leakage from the
-       project's session at its default duty, which reads less than sign-off's (section "Leakage
-       and its activity"), and both grades missed them by 2 uW.
+       and each released cell that the ECO's last step swapped to another threshold at its new
+       master's worst state, rounded up to 0.1 uW (``make GRADE=... mask-vt`` prints it: 17.4
+       and 23.0 uW for the cells of the signed-off build, 0.03 uW of the latter for five swapped
+       cells). Sign-off weighs each state by the workload's duty, so these cells cannot leak more
+       than this bound, and only a change in the other released cells' leakage (another duty in
+       the workload) can break the goal. The bound follows the added cells, so a change of the
+       ECO that adds others sets the goal again from its build. The first goals, 1.8400 and
+       1.8590 mW, took the new cells' leakage from the project's session at its default duty,
+       which reads less than sign-off's (section "Leakage and its activity"), and both grades
+       missed them by 2 uW. The second, 1.8509 and 1.8644 mW, were set from the build of record
+       mask-eco-3, before the patched top was synthesized as the released top built its operators.
 

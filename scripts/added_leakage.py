@@ -5,7 +5,8 @@ A cell's own leakage is taken at its worst state: the largest leakage_power valu
 the kit's TT Liberty gives it. Whatever the activity of the workload, the added cells cannot leak more than
 that sum, so a top whose released cells are unchanged meets the goal. Cells are those of the COMPONENTS
 section; an added cell is one whose instance name is not in the released DEF. Fillers and tap cells carry no
-leakage and are counted apart.
+leakage and are counted apart. A released cell whose master changed (a threshold swap) is counted at its new
+master's worst state, which bounds what the swap adds.
 
 Prints the added cells by master and the goal in mW, rounded up to the fourth decimal.
 """
@@ -91,10 +92,24 @@ def main():
             fail(f"added cell {name} of master {master} has no leakage in the Liberty files")
         masters[master] += 1
         total += worst[master]
+    swapped = collections.Counter()
+    swapped_total = 0.0
+    for name, master in changed.items():
+        if name not in released or released[name] == master or master.startswith(("FILLER", "TAPCELL", "DECAP")):
+            continue
+        if master not in worst:
+            fail(f"swapped cell {name} of master {master} has no leakage in the Liberty files")
+        swapped[master] += 1
+        swapped_total += worst[master]
     print(f"added_leakage: {sum(masters.values())} cells added, worst-state leakage {total:.3f} uW at TT; "
           f"{sum(apart.values())} fillers and taps apart")
     for master, count in sorted(masters.items(), key=lambda item: -item[1] * worst[item[0]]):
         print(f"added_leakage:   {master:28s} {count:5d}  {count * worst[master]:8.3f} uW")
+    print(f"added_leakage: {sum(swapped.values())} released cells changed their master, worst-state leakage "
+          f"{swapped_total:.3f} uW at TT")
+    for master, count in sorted(swapped.items(), key=lambda item: -item[1] * worst[item[0]]):
+        print(f"added_leakage:   {master:28s} {count:5d}  {count * worst[master]:8.3f} uW")
+    total += swapped_total
     goal = math.ceil((args.released_mw + total / 1000.0) * 1e4) / 1e4
     print(f"added_leakage: goal {goal:.4f} mW = released {args.released_mw:.4f} mW + {total / 1000.0:.4f} mW, "
           f"rounded up")

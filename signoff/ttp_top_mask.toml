@@ -2,7 +2,8 @@
 include = "signoff/ttp_top.limits.toml"
 design = "build/mask/design.json"
 # At 3 the equivalence proof of the changed top stopped on its time limit after 30 minutes with 100 of the
-# perceptron's product registers undecided, while the 1.25 GHz top's finished (record mask-eco-3)
+# perceptron's product registers undecided (record mask-eco-3). Since the patched top is synthesized as the
+# released top built its operators, the proof at 5 finished in 31 minutes (record mask-eco-4).
 patience = 5
 # axi_clk is divided from the core_clk source upstream and rises with every other core_clk edge,
 # so single-cycle paths between the two are timed as synchronous.
@@ -78,11 +79,11 @@ reason = "the clock tree gains each column's mask gate, its buffers and the new 
 
 # The ECO's own goals (specification, section "Layer mask ECO"): the cells it adds, and TT leakage at most the
 # released top's (1.8326 mW in the sign-off of release 1.1) plus the added cells' own at their worst state in the
-# kit's TT Liberty (18.3 uW, as make mask-vt prints it for this grade)
+# kit's TT Liberty (17.4 uW, as make mask-vt prints it for this grade)
 [[goal]]
 figure = "cells_added"
 max = 3000
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.8509
+max = 1.8500

@@ -51,18 +51,25 @@ mask-sources: $(MASK_DESIGN) $(MASK_DESIGN_1250MHZ)
 .PHONY: mask-sources
 
 # Synthesis of the patched top with the grade's settings
+# The released top's synthesis records how it built each operator (choices.txt). The patched top's synthesis
+# builds them as recorded wherever the operator and the registers it feeds are unchanged, so that logic which
+# the change leaves alone keeps its structure, and the proof of the changed top against the new netlist
+# pairs it with the released cells. Without the record, the perceptron's multipliers came out in other
+# structures, and two product registers of the 1.125 GHz grade stayed undecided (record mask-eco-3).
 MASK_RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/filelist.f 2>/dev/null | sed "s|^|$(MASK_SRC)/|")
-$(MASK_BUILD)/synth.sha: $(MASK_SRC)/rtl/filelist.f FORCE
-	$(call stamp,$(MASK_RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk)
+MASK_LIKE := $(TOP_DIR)/synth/choices.txt
+$(MASK_BUILD)/synth.sha: $(MASK_SRC)/rtl/filelist.f $(TOP_DIR)/synth/ttp_top.v FORCE
+	$(call stamp,$(MASK_RTL) $(TOP_SDC) $(MASK_LIKE) tools/synth.tcl tools/flow.mk)
 
 $(MASK_BUILD)/synth/ttp_top.v: MACRO_LIBS = $(TOP_MACRO_LIBS)
 $(MASK_BUILD)/synth/ttp_top.v: BLACK_BOXES = ttp_tile
+$(MASK_BUILD)/synth/ttp_top.v: export SYNTH_LIKE = $(MASK_LIKE)
 $(MASK_BUILD)/synth/ttp_top.v: $(MASK_BUILD)/synth.sha
 	@echo "mask: synthesis of the patched top"
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@printf '%s\n' $(MASK_RTL) > $(@D)/files.f
 	@$(call synthesize,ttp_top,$(@D)/files.f,$(TOP_SDC),$(@D)) || (tail -20 $(@D)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(@D)/synth.log
+	@$(call synth_summary,$(@D))
 
 # Inputs of the layout steps
 # Each step has a stamp of its own scripts and of the step before, so a change redoes the steps from there on.
@@ -100,7 +107,10 @@ $(MASK_TOP)/fix2.sha: $(MASK_TOP)/extract2/final.odb FORCE
 	$(call mask_step_stamp,$< eco/mask/fix.tcl)
 $(MASK_TOP)/fix2_route.sha: $(MASK_TOP)/fix2/fix_placed.odb FORCE
 	$(call mask_step_stamp,$< $(MASK_TOP)/fix2/fix_nets.txt $(MASK_ROUTE))
-$(MASK_TOP)/final.sha: $(MASK_TOP)/fix2_route/route.odb FORCE
+$(MASK_TOP)/swap.sha: $(MASK_TOP)/fix2_route/route.odb FORCE
+	$(call mask_step_stamp,$< $(MASK_TOP)/fix2_route/route.def eco/mask/swap.tcl scripts/extract_wires.tcl \
+		tools/check_timer.tcl)
+$(MASK_TOP)/final.sha: $(MASK_TOP)/swap/swap.odb FORCE
 	$(call mask_step_stamp,$< flow/top/final.tcl)
 
 # Changed cones: the patched netlist against the released database
@@ -205,11 +215,23 @@ $(MASK_TOP)/fix2_route/route.odb: $(MASK_TOP)/fix2_route.sha
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(call mask_route_$(MASK_ROUTE_MODE),$(MASK_TOP)/fix2/fix_placed.odb,$(@D),$(MASK_TOP)/fix2/fix_nets.txt)
 
+# Threshold swaps on the routed second round, timed on wires extracted as sign-off extracts them
+# Routing the second round's repairs moved released wires again, and sign-off then read 2.2 ps of setup
+# missed on a released path into the configuration's read data at 1.25 GHz, where the router's own
+# extraction had read 11 ps. Swaps change no wire, so nothing is routed after them.
+$(MASK_TOP)/swap/swap.odb: $(MASK_TOP)/swap.sha
+	@echo "mask: threshold swaps on sign-off's wires"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call extract_wires,ttp_top,$(MASK_TOP)/fix2_route/route.def,$(@D)/wires.spef,$(TOP_KIT_LEFS) $(TOP_ECO_LEFS))
+	@$(mask_inputs) FLOW_DB=$(MASK_TOP)/fix2_route/route.odb FLOW_SPEF=$(@D)/wires.spef FLOW_TIMER=tools/check_timer.tcl \
+		$(call layout,eco/mask/swap.tcl,$(@D),swap) || (tail -20 $(@D)/swap.log; exit 1)
+	@grep -h "^eco: " $(@D)/swap.log
+
 # Extract and time the final database by the flow's own final stage
 $(MASK_TOP)/final/final.def: $(MASK_TOP)/final.sha
 	@echo "final: ttp_top after the layer mask ECO"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@$(mask_inputs) FLOW_DB=$(MASK_TOP)/fix2_route/route.odb $(call layout,flow/top/final.tcl,$(@D),final) || (tail -20 $(@D)/final.log; exit 1)
+	@$(mask_inputs) FLOW_DB=$(MASK_TOP)/swap/swap.odb $(call layout,flow/top/final.tcl,$(@D),final) || (tail -20 $(@D)/final.log; exit 1)
 	@$(call top_stage_lines,$(@D)/final.log)
 
 $(MASK_TOP)/final.def: $(MASK_TOP)/final/final.def
