@@ -1443,7 +1443,12 @@ patched copies of the RTL, the bench and the model that both grades share go to 
 What changes
 ------------
 
-The patched RTL is synthesized with the grade's settings. Every endpoint of that netlist whose
+The patched RTL is synthesized with the grade's settings, and with the released top's synthesis
+record of how it built each operator: every operator that the change leaves alone, and that
+feeds the same registers, is built as recorded (100 of 112 at 1.125 GHz, 106 of 118 at
+1.25 GHz). Without the record the perceptron's multipliers came out in other structures, and the
+equivalence check could not decide two of their registers at 1.125 GHz (record: layer mask ECO,
+synthesis as the released top built it). Every endpoint of that netlist whose
 cone reaches a register that the released top lacks has changed, and its cone is brought into
 the database under new names. The released cells that then drive nothing stay in place with no
 wire on their outputs, so that no released cell moves or goes and the nets that feed them keep
@@ -1462,7 +1467,7 @@ synthesized netlist.
    * - Region flag of the AXI side's request register
      - 1 scan flop
    * - Mask clock gates
-     - 4 ``ICGx1`` cells with their clock buffers
+     - 4 ``ICGx4`` cells with their clock buffers
    * - Code gates between the hit input register and the tile pins
      - 384 ``NOR2x1``, one for each code bit
    * - Select, write decode, read-back and the changed response cones
@@ -1512,6 +1517,16 @@ round's buffers lost once routed (21 ps on a new path into the AXI response regi
 new and changed nets are torn up and routed again, the rows are filled, and the final stage
 extracts and times the top as the flow does. New cells start at RVT, and repair takes LVT or SLVT
 only where a path needs it.
+
+The repair rounds time the top on the router's own extraction, which reads some paths several ps
+from sign-off, and each round's routing moves released wires again. A last step therefore times
+the routed second round on wires extracted as sign-off extracts them, with each gate input timed
+alone, and swaps cells between thresholds of the same footprint wherever setup keeps less than
+3 ps. A swap keeps the cell's place and pins, so nothing is routed after it. The clock network,
+the registers, the macros and the code gates keep their masters, a swap may take no scene's hold
+below zero, and released cells that change their threshold count in the leakage goal (Goals). At
+1.25 GHz it swapped five cells and took sign-off's setup from -2.2 to +5.2 ps; at 1.125 GHz it
+found nothing under the margin.
 
 The router also moves wires of nets that it was not asked to route, clock trunks among them. A
 second routing mode (``MASK_ROUTE_MODE=held``) holds every clock wire as a fixed shape and keeps
