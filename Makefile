@@ -25,6 +25,7 @@ BUILD := $(GRADE_ROOT)/flow
 
 include tools/flow.mk
 include tools/synth.mk
+include tools/equiv.mk
 
 # Levels
 LEVELS := ttp_tile

@@ -362,6 +362,17 @@ mask-vt: $(MASK_VIEWS)/ttp_top_func.sdc $(TOP_ECO_VIEWS)/ttp_top_func.sdc script
 	$(call timing_check,scripts/leakage.tcl,ttp_top,func,TT,$(MASK_CHECKS)/leakage_after,$(mask_views)) || failed=1; \
 	if [ $$failed = 0 ]; then echo "mask-vt: PASS"; else echo "mask-vt: FAIL"; exit 1; fi
 
+# Equivalence of the changed top at its ports: the ECO's final netlist against the resynthesized patched top
+# Sign-off's own proof of the same pair stops at its solver's effort limit on a perceptron product register
+# at 1.125 GHz (signoff/pending); this check stands in for it at both grades. MASK_EQUIV_NETLIST and
+# MASK_EQUIV_DIR let mask-faults run it on a spoiled netlist.
+MASK_EQUIV_NETLIST ?= $(MASK_VIEWS)/ttp_top.v
+MASK_EQUIV_DIR ?= $(MASK_CHECKS)/equiv
+mask-equiv: $(MASK_VIEWS)/ttp_top_func.sdc
+	@echo "mask-equiv: $(MASK_EQUIV_NETLIST) against $(MASK_BUILD)/synth/ttp_top.v"
+	@$(call netlist_equivalence,$(MASK_BUILD)/synth/ttp_top.v,$(MASK_EQUIV_NETLIST),$(MASK_BUILD)/synth/files.f,$(TOP_MACRO_LIBS),$(MASK_EQUIV_DIR))
+.PHONY: mask-equiv
+
 # The project's own scripts and simulations on the changed top, with the tiles of the leakage ECO
 # Flat timing, clocks, layout figures, Vt mix and scan inputs run as for the released levels, on a build folder
 # that holds the changed top and the released tile. The simulations take the patched RTL and the ECO's chains.
@@ -372,6 +383,7 @@ mask-checks: $(MASK_LIBS) $(TILE_ECO_LIBS)
 	$(MAKE) --no-print-directory mask-vt || failed="$$failed vt"; \
 	$(MAKE) --no-print-directory mask-arrivals || failed="$$failed arrivals"; \
 	$(MAKE) --no-print-directory mask-compare || failed="$$failed compare"; \
+	$(MAKE) --no-print-directory mask-equiv || failed="$$failed equivalence"; \
 	$(MAKE) --no-print-directory sim-checks SIM_DIR=$(MASK_BUILD)/sims SIM_SOURCES=$(MASK_SRC) \
 		SIM_TILE_NETLIST=$(TILE_ECO_VIEWS)/ttp_tile.v SIM_TOP_NETLIST=$(MASK_VIEWS)/ttp_top.v \
 		SIM_TOP_CHAINS=$(MASK_VIEWS)/scan_chains.txt || failed="$$failed simulations"; \
@@ -394,5 +406,14 @@ mask-faults:
 		echo "mask-faults: a lost released cell was not caught"; failed=1; \
 	elif grep -h "released cells are gone" $(MASK_CHECKS)/faults/lost_cell.log | sed "s/^/mask-faults: caught: /" | grep .; then :; \
 	else echo "mask-faults: the leakage bound failed, but not on its check"; tail -3 $(MASK_CHECKS)/faults/lost_cell.log; failed=1; fi; \
+	$(PYTHON) scripts/plant_fault.py verilog-tap $(MASK_VIEWS)/ttp_top.v $(MASK_CHECKS)/faults/equiv_net.v --net "1'b0" \
+		|| failed=1; \
+	if $(MAKE) --no-print-directory mask-equiv MASK_EQUIV_NETLIST=$(MASK_CHECKS)/faults/equiv_net.v \
+			MASK_EQUIV_DIR=$(MASK_CHECKS)/faults/equiv > $(MASK_CHECKS)/faults/equiv.log 2>&1; then \
+		echo "mask-faults: a spoiled netlist passed equivalence"; failed=1; \
+	elif grep -h "^equivalence: " $(MASK_CHECKS)/faults/equiv.log | grep -v "^equivalence: EQUIVALENT" \
+			| sed "s/^/mask-faults: caught: /" | grep .; then :; \
+	else echo "mask-faults: equivalence failed on the spoiled netlist without a verdict"; \
+		tail -3 $(MASK_CHECKS)/faults/equiv.log; failed=1; fi; \
 	if [ $$failed = 0 ]; then echo "mask-faults: every fault caught"; else echo "mask-faults: FAIL"; exit 1; fi
 .PHONY: mask-faults
