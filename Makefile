@@ -309,15 +309,20 @@ views: eco-views
 # that both grades share are made first. Every part runs even when an earlier one
 # failed, so that one pass shows every miss, and the target fails if any part did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, to be committed after a change that moves
-# them; SIGNOFF_FLAGS_1125mhz and SIGNOFF_FLAGS_1250mhz set the flags of one grade alone.
+# them; SIGNOFF_FLAGS_1125mhz and SIGNOFF_FLAGS_1250mhz set the flags of one grade alone, and SIGNOFF_TILE_FLAGS
+# those of the tiles' runs (SIGNOFF_FLAGS=--record SIGNOFF_TILE_FLAGS= records the tops and compares the tiles
+# with their record).
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_1125mhz ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_1250mhz ?= $(SIGNOFF_FLAGS)
+SIGNOFF_TILE_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_TILE_FLAGS_1125mhz ?= $(SIGNOFF_TILE_FLAGS)
+SIGNOFF_TILE_FLAGS_1250mhz ?= $(SIGNOFF_TILE_FLAGS)
 SIGNOFF_OUT := build/make_signoff
 
 define signoff_grade
-signoff run signoff/ttp_tile$(grade_tag_$(1))_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS_$(1)) \
+signoff run signoff/ttp_tile$(grade_tag_$(1))_leak.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_TILE_FLAGS_$(1)) \
 	|| echo "ttp_tile$(grade_tag_$(1))_leak" >> $(SIGNOFF_OUT)/failed; \
 signoff run signoff/ttp_top$(grade_tag_$(1))_mask.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS_$(1)) \
 	|| echo "ttp_top$(grade_tag_$(1))_mask" >> $(SIGNOFF_OUT)/failed; \
