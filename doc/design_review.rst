@@ -376,7 +376,8 @@ ids M1 and M2 are this review's own.
        each tile's ``hit_code`` pins before and after (record: layer mask ECO of both grades)
      - The worst path through the hit pins of every tile keeps +135.5 ps or more at 889 ps and
        +81.3 ps or more at 800 ps in flat timing at SS, and starts at a layer copy (record: layer
-       mask ECO of both grades, sign-off of the working build). Closed in flat timing and in
+       mask ECO of both grades, sign-off of the working build); in the clean run of commit
+       d35b985, +144.8 and +96.1 ps or more (record mask-eco-4). Closed in flat timing and in
        sign-off's timing at both grades.
    * - M2
      - New flops on the feeder leaves would take the hit inputs' hold below zero.
@@ -397,6 +398,7 @@ ids M1 and M2 are this review's own.
      - No sink joined a leaf of a hit input register, and the five worst hold paths keep their
        slack (+3.37 ps or more at 1.125 GHz, at most 2.1 ps lower at 1.25 GHz with +22.2 ps or
        more). The arrival limit of 0.5 ps is missed: the whole tree moves by up to +5.1 ps
-       (1.125 GHz) and +16.2 ps (1.25 GHz) at SS. The trunk's nets gain 0.5 to 2.3 fF of
+       (1.125 GHz) and +16.2 ps (1.25 GHz) at SS, and by +4.9 and +22.2 ps in the clean run of
+       commit d35b985 (record mask-eco-4). The trunk's nets gain 0.5 to 2.3 fF of
        coupling from new and moved wires beside them; holding every clock wire and keeping the
        two tracks beside them free left +6.3 and +11.7 ps and cost released paths setup. Open.

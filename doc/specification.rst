@@ -1494,7 +1494,9 @@ buffers stand half a band apart, so the gate is an ``ICGx4`` (an ``ICGx1`` left 
 clock slew at TT at their inputs, against the limit of 60 ps). The layer copies
 clock every cycle, so each column's copies get a new leaf beside the driver of a register tree
 net that feeds leaves only, one whose leaves clock no hit input register where the column has
-one. Column 3 of the 1.125 GHz grade and columns 0 and 3 of the 1.25 GHz grade have none, and
+one. The leaf's buffer stands beside that net's driver; at 1.25 GHz the copies of column 1 stood
+56 um from it, and sign-off read 64.3 ps of clock slew at TT at their pins against the limit of
+60 ps (record mask-eco-4, open). Column 3 of the 1.125 GHz grade and columns 0 and 3 of the 1.25 GHz grade have none, and
 there the new leaf's short load is the only change above the hit input registers. The clock arrival at every hit input register may move by at
 most 0.5 ps at SS and FF (``make GRADE=... mask-arrivals``).
 
@@ -1525,8 +1527,8 @@ alone, and swaps cells between thresholds of the same footprint wherever setup k
 3 ps. A swap keeps the cell's place and pins, so nothing is routed after it. The clock network,
 the registers, the macros and the code gates keep their masters, a swap may take no scene's hold
 below zero, and released cells that change their threshold count in the leakage goal (Goals). At
-1.25 GHz it swapped five cells and took sign-off's setup from -2.2 to +5.2 ps; at 1.125 GHz it
-found nothing under the margin.
+1.25 GHz on the build of commit d35b985 it swapped five cells and took sign-off's setup from
+-2.2 to +5.2 ps; at 1.125 GHz it found nothing under the margin there.
 
 The router also moves wires of nets that it was not asked to route, clock trunks among them. A
 second routing mode (``MASK_ROUTE_MODE=held``) holds every clock wire as a fixed shape and keeps

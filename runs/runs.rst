@@ -47,6 +47,8 @@ mask-eco-1         top-g2   mask ECO    +0.3       0          +4.8       0      
 mask-eco-3         top      mask ECO    +0.9       0          +3.2       0         0      6,824.6       6be3b98
 mask-eco-3         top-g2   mask ECO    +3.2       0          +5.5       0         0      6,947.0       6be3b98
 mask-eco-3         top-g2   release     +3.2       0          +5.5       0         0      6,947.0       e06a86e
+mask-eco-4         top      mask ECO    +5.5       0          +4.4       0         0      6,823.3       d35b985
+mask-eco-4         top-g2   mask ECO    +5.2       0          +3.0       0         0      6,947.9       d35b985
 =================  =======  ==========  =========  =========  =========  ========  =====  ============  =====================
 
 
@@ -63,8 +65,9 @@ endpoints under the grade's cut by cause, ``grade-groups-1`` is the grade's clos
 the grade's release runs, and ``eco-correlation-1`` measures the leakage ECO's timing error at
 800 ps endpoint by endpoint against the same session on sign-off's extraction. ``mask-eco-1`` is
 the first working runs of the layer mask ECO, and ``mask-eco-2`` the routing that holds the clock
-network's wires, tried against the clock arrival limit of review item M2, and ``mask-eco-3`` the
-sign-off of both grades' working build.
+network's wires, tried against the clock arrival limit of review item M2, ``mask-eco-3`` the
+sign-off of both grades' working build, and ``mask-eco-4`` the synthesis as the released top built
+its operators, the threshold swap step and the clean ``make signoff`` of commit d35b985.
 
 Pictures
 --------

@@ -19,19 +19,12 @@ and the two weight memories. The 1.25 GHz grade's routed top is
 
 ## Status
 
-**Release 1.2 (layer masks) is in progress.** `LAYER_MASK0` to `LAYER_MASK7` are specified
+**Release 1.2 (layer masks) is not signed off yet.** `LAYER_MASK0` to `LAYER_MASK7` are specified
 (specification, section "Layer masks"; interface, Register map), the RTL, bench and model changes
 are patches in `eco/mask/` that `make mask-sources` applies to copies, and `make GRADE=... mask`
 adds the change to each grade's released top as a functional ECO (specification, section "Layer
-mask ECO"). On a working build with the scripts of commit 6be3b98, `signoff run` gave `SIGNOFF PASS` for
-`ttp_top_1250mhz_mask` (30 passed; setup +3.2 ps, hold +5.5 ps, 2,637 cells added, TT leakage
-1.8621 mW), and `signoff run --release` passed on it too (31 passed, record compared). `ttp_top_mask` passed 29 checks and failed equivalence alone: two of the perceptron's
-product registers, which the change does not touch, stay undecided at the solver's effort limit
-(setup +0.9 ps, hold +3.2 ps, 2,318 cells added, TT leakage 1.8487 mW; record
-[mask-eco-3](runs/mask-eco-3.rst)). The clock arrival limit of review item M2 and the slack
-tolerance of untouched endpoints are missed (Open items). The clean `make signoff` of release 1.2
-and the `--release` runs after it have not run yet. rtl/, tb/ and model/ are as released, and `signoff lock`
-passes.
+mask ECO"). rtl/, tb/ and model/ are as released, and `signoff lock` passes. Section
+[Release 1.2](#release-12) gives the last clean `make signoff` and what is open.
 
 **Release 1.1: both speed grades are signed off after their leakage ECOs.** One `make signoff`
 from a clean checkout of commit 37b19a0 rebuilt both grades from the RTL, ran the leakage ECO of
@@ -69,6 +62,27 @@ each grade in that run and printed `latency: PASS, 8 cycles from the hit input r
 gated sums of all eight tiles` for both, the 8 cycles of the specification's pipeline. The
 1.125 GHz figures equal release 1.0's ([signoff-4](runs/signoff-4.rst), commit 183caa5).
 
+## Release 1.2
+
+One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit d35b985 rebuilt both grades
+with both ECOs (record [mask-eco-4](runs/mask-eco-4.rst)):
+
+| Configuration | Verdict | Setup / hold | Cells added, TT leakage (goal) |
+|---|---|---|---|
+| `ttp_tile_leak` | `SIGNOFF PASS`, 28 passed (recorded, not compared) | as release 1.1 | |
+| `ttp_top_mask` (1.125 GHz) | `SIGNOFF FAIL`, 29 passed; equiv: 1 product register undecided | +5.52 / +4.43 ps | 2,309, 1.8477 mW (1.8500) |
+| `ttp_tile_1250mhz_leak` | `SIGNOFF PASS`, 28 passed (recorded, not compared) | as release 1.1 | |
+| `ttp_top_1250mhz_mask` | `SIGNOFF FAIL`, 29 passed; clocks: 64.3 ps of clock slew at TT on 16 layer copies (limit 60) | +5.23 / +3.00 ps | 2,612, 1.8687 mW (1.8717) |
+
+Both grades' scan flush, four-state reset and latency simulations passed (8 cycles in every
+tile), as did `mask-vt` and `mask-faults`; the clock arrival and untouched-slack checks failed
+(Open items). Since that run, the 1.125 GHz top's undecided register is a `tool:` row of
+`signoff/pending`, for which `make mask-equiv` (final netlist against the resynthesized top, at
+every port) stands in. The 1.25 GHz clock slew is open: a second buffer on the layer copies'
+leaf met the slew but took their clock 43.6 ps from the port registers' mean (limit 40 ps), and
+was not kept. `signoff run --release` on the mask configurations has not run; until the slew is
+mended and both pass, release 1.2 is not signed off.
+
 ## Building and signing off
 
 You need `make`, Python 3, Verilator, OpenROAD, KLayout's Python module, the ASAP7 platform of
@@ -78,7 +92,7 @@ equivalence tools, their versions and the step each one runs are listed in
 [tools/README.rst](tools/README.rst). Build results go to `build/`, best made a link to a cache
 folder.
 
-    make test                       # the CI checks, which .ci/run calls (958 s for commit dc174f6 on an idle machine)
+    make test                       # the CI checks, which .ci/run calls (1,238 s for d35b985 beside a sign-off run, 958 s for dc174f6 idle)
     make signoff                    # both grades: build, both ECOs, views, sign-off of the final levels, own checks
     make signoff-release-1-1        # release 1.1's configurations (tile and top after the leakage ECO) of both grades
     make GRADE=1250mhz mask         # the layer mask ECO of one grade's top, then mask-views, mask-checks
@@ -110,22 +124,21 @@ the table of every make target.
 ## Open items
 
 Release 1.2, layer masks (records [mask-eco-1](runs/mask-eco-1.rst) to
-[mask-eco-3](runs/mask-eco-3.rst)):
+[mask-eco-4](runs/mask-eco-4.rst)):
 
-- The clock reaches the hit input registers later than in the released top, by up to +5.1 ps
-  (1.125 GHz) and +16.2 ps (1.25 GHz) at SS, against the review's limit of 0.5 ps (review item
-  M2). New and moved wires beside the clock trunk add to its load; routing with the clock wires
-  held and tracks kept free beside them (`MASK_ROUTE_MODE=held`) moved it less only at 1.25 GHz
-  and cost released paths setup, so it is not used. The port hold paths keep their slack.
-- Endpoints that share no net with the change lose up to 26.2 ps (1.125 GHz) and 30.2 ps
-  (1.25 GHz) of setup at SS, more than the record's tolerance of 2 % of the period.
+- `ttp_top_1250mhz_mask` clock slew at TT: 64.3 ps at the 16 layer copies of band column 1,
+  whose leaf buffer stands 56 um away (limit 60 ps); then the tiles' record comparison and
+  `signoff run --release` on both mask configurations (section Release 1.2).
+- `ttp_top_mask` equivalence: sign-off leaves `product[4][8]` of the perceptron undecided at its
+  solver's fixed effort (`signoff/pending`, 'tool:' row); `make mask-equiv` stands in.
+- The clock reaches the hit input registers later than in the released top, by +4.9 ps
+  (1.125 GHz) and +22.2 ps (1.25 GHz) at SS in the run of d35b985, against the review's limit of
+  0.5 ps (review item M2). New and moved wires beside the clock trunk add to its load; held
+  routing (`MASK_ROUTE_MODE=held`, record mask-eco-2) did not meet the limit either.
+- Endpoints that share no net with the change lose up to 19.2 ps (1.125 GHz) and 32.5 ps
+  (1.25 GHz) of setup at SS, more than the record's tolerance of 2 % of the period; at
+  1.25 GHz they lose 19.2 ps at FF too.
 - Released registers that the new logic reads carry a buffer's load.
-- Equivalence of the 1.125 GHz changed top: two product registers of the perceptron stay
-  undecided (record mask-eco-3).
-- The clean `make signoff` of release 1.2 and `signoff run --release` on both mask
-  configurations after it are still to run (the working build's 1.25 GHz top passed
-  `--release`). Setup at sign-off keeps +0.9 ps (1.125 GHz) and +3.2 ps
-  (1.25 GHz).
 
 Release 1.1:
 
