@@ -76,7 +76,7 @@ with both ECOs (record [mask-eco-4](runs/mask-eco-4.rst)):
 
 Both grades' scan flush, four-state reset and latency simulations passed (8 cycles in every
 tile), as did `mask-vt` and `mask-faults`; the clock arrival and untouched-slack checks failed
-(Open items). Since that run, the 1.125 GHz top's undecided register is a `tool:` row of
+(Open items), and at 1.25 GHz the own clock report's slew check failed on the same pins. Since that run, the 1.125 GHz top's undecided register is a `tool:` row of
 `signoff/pending`, for which `make mask-equiv` (final netlist against the resynthesized top, at
 every port) stands in. The 1.25 GHz clock slew is open: a second buffer on the layer copies'
 leaf met the slew but took their clock 43.6 ps from the port registers' mean (limit 40 ps), and
