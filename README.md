@@ -92,7 +92,7 @@ equivalence tools, their versions and the step each one runs are listed in
 [tools/README.rst](tools/README.rst). Build results go to `build/`, best made a link to a cache
 folder.
 
-    make test                       # the CI checks, which .ci/run calls (1,238 s for d35b985 beside a sign-off run, 958 s for dc174f6 idle)
+    make test                       # the CI checks, which .ci/run calls (925 s for commit 0044207 in a clean clone with an empty HOME)
     make signoff                    # both grades: build, both ECOs, views, sign-off of the final levels, own checks
     make signoff-release-1-1        # release 1.1's configurations (tile and top after the leakage ECO) of both grades
     make GRADE=1250mhz mask         # the layer mask ECO of one grade's top, then mask-views, mask-checks
