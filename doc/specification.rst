@@ -1492,13 +1492,13 @@ Each column's mask gate takes its clock through a buffer of its own beside the d
 column's gate tree, and drives the mask flops of each octant through a buffer. The two octants'
 buffers stand half a band apart, so the gate is an ``ICGx4`` (an ``ICGx1`` left 116.5 ps of
 clock slew at TT at their inputs, against the limit of 60 ps). The layer copies
-clock every cycle, so each column's copies get a new leaf beside the driver of a register tree
-net that feeds leaves only, one whose leaves clock no hit input register where the column has
-one. The leaf's buffer stands beside that net's driver; at 1.25 GHz the copies of column 1 stood
-56 um from it, and sign-off read 64.3 ps of clock slew at TT at their pins against the limit of
-60 ps (record mask-eco-4, open). Column 3 of the 1.125 GHz grade and columns 0 and 3 of the 1.25 GHz grade have none, and
-there the new leaf's short load is the only change above the hit input registers. The clock arrival at every hit input register may move by at
-most 0.5 ps at SS and FF (``make GRADE=... mask-arrivals``).
+clock every cycle, so each column's copies get a new leaf from a register tree net that feeds
+leaves only, one whose leaves clock no hit input register where the column has one (column 3 of
+the 1.125 GHz grade and columns 0 and 3 of the 1.25 GHz grade have none). The leaf's buffer stands
+among the copies, so that the net it joins, which a stronger buffer drives, carries the long wire.
+Beside that net's driver it left 64.3 ps of clock slew at TT at the copies of column 1 of the
+1.25 GHz grade, 56 um away, against the limit of 60 ps. The clock arrival at every hit input
+register may move by at most 0.5 ps at SS and FF (``make GRADE=... mask-arrivals``).
 
 Scan
 ----
@@ -1526,9 +1526,9 @@ the routed second round on wires extracted as sign-off extracts them, with each 
 alone, and swaps cells between thresholds of the same footprint wherever setup keeps less than
 3 ps. A swap keeps the cell's place and pins, so nothing is routed after it. The clock network,
 the registers, the macros and the code gates keep their masters, a swap may take no scene's hold
-below zero, and released cells that change their threshold count in the leakage goal (Goals). At
-1.25 GHz on the build of commit d35b985 it swapped five cells and took sign-off's setup from
--2.2 to +5.2 ps; at 1.125 GHz it found nothing under the margin there.
+below zero, and released cells that change their threshold count in the leakage goal (Goals). In
+the release build it swaps six cells at 1.125 GHz and four at 1.25 GHz, and takes setup on
+sign-off's wires from +1.4 to +3.8 ps and from -10.7 to +3.3 ps.
 
 The router also moves wires of nets that it was not asked to route, clock trunks among them. A
 second routing mode (``MASK_ROUTE_MODE=held``) holds every clock wire as a fixed shape and keeps
@@ -1561,19 +1561,15 @@ its own:
      - The changed cones bring about 1,160 cells, the new flops and gates 197, the port, tap and
        clock buffers about 160, and repair adds up to about 1,200 buffers on long new nets.
    * - Leakage at TT, at most
-     - 1.8500 mW
-     - 1.8717 mW
+     - 1.8492 mW
+     - 1.8694 mW
      - The released top's figure in the sign-off of release 1.1 (1.8326 and 1.8487 mW) plus the
        added cells' own leakage, each cell at the worst state that the kit's TT Liberty gives it,
        and each released cell that the ECO's last step swapped to another threshold at its new
-       master's worst state, rounded up to 0.1 uW (``make GRADE=... mask-vt`` prints it: 17.4
-       and 23.0 uW for the cells of the signed-off build, 0.03 uW of the latter for five swapped
-       cells). Sign-off weighs each state by the workload's duty, so these cells cannot leak more
-       than this bound, and only a change in the other released cells' leakage (another duty in
-       the workload) can break the goal. The bound follows the added cells, so a change of the
-       ECO that adds others sets the goal again from its build. The first goals, 1.8400 and
-       1.8590 mW, took the new cells' leakage from the project's session at its default duty,
-       which reads less than sign-off's (section "Leakage and its activity"), and both grades
-       missed them by 2 uW. The second, 1.8509 and 1.8644 mW, were set from the build of record
-       mask-eco-3, before the patched top was synthesized as the released top built its operators.
+       master's worst state, rounded up to 0.1 uW (``make GRADE=... mask-vt`` prints it: 16.5
+       and 20.6 uW for the cells of the release build, of which 0.05 and 0.03 uW for six and
+       four swapped cells). Sign-off weighs each state by the workload's duty, so these cells
+       cannot leak more than this bound, and only a change in the other released cells' leakage
+       (another duty in the workload) can break the goal. The bound follows the added cells, so a
+       change of the ECO that adds others sets the goal again from its build.
 

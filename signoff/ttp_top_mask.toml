@@ -79,11 +79,11 @@ reason = "the clock tree gains each column's mask gate, its buffers and the new 
 
 # The ECO's own goals (specification, section "Layer mask ECO"): the cells it adds, and TT leakage at most the
 # released top's (1.8326 mW in the sign-off of release 1.1) plus the added cells' own at their worst state in the
-# kit's TT Liberty (17.4 uW, as make mask-vt prints it for this grade)
+# kit's TT Liberty (16.5 uW with the six released cells that the last step swapped, as make mask-vt prints it for this grade)
 [[goal]]
 figure = "cells_added"
 max = 3000
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.8500
+max = 1.8492

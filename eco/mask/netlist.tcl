@@ -559,8 +559,9 @@ for {set column 0} {$column < 4} {incr column} {
         [$flop findITerm CLK] connect $net
         dict unset clock_pins [$flop getName]
     }
-    # The leaf stands beside the driver of the net it joins, so that net gains one short load only.
-    dict set spots [$buffer getName] [inst_center [[[net_named $parent] getFirstOutput] getInst]]
+    # The leaf stands among the copies, at the middle where they are anchored, so that its 16 sinks hang on a short
+    # net and the longer wire to the copies is on the net it joins, which a stronger buffer drives.
+    dict set spots [$buffer getName] $middle
     dict set new_cells [$buffer getName] 1
     lappend clock_cells [$buffer getName]
     puts "eco: column $column layer copy on a new leaf from $parent"
