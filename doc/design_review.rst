@@ -374,11 +374,10 @@ ids M1 and M2 are this review's own.
        limit.
      - Flat timing at SS with the tiles at both grades after the ECO, with the worst path into
        each tile's ``hit_code`` pins before and after (record: layer mask ECO of both grades)
-     - The worst path through the hit pins of every tile keeps +135.5 ps or more at 889 ps and
-       +81.3 ps or more at 800 ps in flat timing at SS, and starts at a layer copy (record: layer
-       mask ECO of both grades, sign-off of the working build); in the clean run of commit
-       d35b985, +144.8 and +96.1 ps or more (record mask-eco-4). Closed in flat timing and in
-       sign-off's timing at both grades.
+     - The worst path through the hit pins of every tile keeps +158.5 ps or more at 889 ps and
+       +82.1 ps or more at 800 ps in flat timing at SS, and starts at a layer copy (clean run of
+       commit 3ae5d8a, record mask-eco-5). Closed in flat timing and in sign-off's timing at both
+       grades.
    * - M2
      - New flops on the feeder leaves would take the hit inputs' hold below zero.
        ``hit_o6_code[7]`` to ``u_feeder.code[295]`` holds by +3.5 ps at FF in the 1.125 GHz grade.
@@ -387,18 +386,20 @@ ids M1 and M2 are this review's own.
      - high
      - The mask flops of each column hang on a gated branch of their own, whose clock gate takes
        its clock through a buffer of its own beside the driver of the column's gate tree. The
-       layer copies, which clock every cycle, get a new leaf that joins the column's register
-       tree beside the driver of a net that feeds leaves only, where possible one whose leaves
-       clock no hit input register. No sink joins a leaf that clocks a hit input register, and
+       layer copies, which clock every cycle, get a new leaf that stands among them and joins
+       the column's register tree on a net that feeds leaves only, where possible one whose
+       leaves clock no hit input register. No sink joins a leaf that clocks a hit input register, and
        the clock arrival at every hit input register may move by at most 0.5 ps.
      - The clock arrival at every hit input register at SS and FF before and after the ECO, and
        the five worst hold paths of the top's hold record timed again, at both grades (records:
        layer mask ECO of both grades, sign-off of the working build; held routing against the
        clock arrival limit)
-     - No sink joined a leaf of a hit input register, and the five worst hold paths keep their
-       slack (+3.37 ps or more at 1.125 GHz, at most 2.1 ps lower at 1.25 GHz with +22.2 ps or
-       more). The arrival limit of 0.5 ps is missed: the whole tree moves by up to +5.1 ps
-       (1.125 GHz) and +16.2 ps (1.25 GHz) at SS, and by +4.9 and +22.2 ps in the clean run of
-       commit d35b985 (record mask-eco-4). The trunk's nets gain 0.5 to 2.3 fF of
-       coupling from new and moved wires beside them; holding every clock wire and keeping the
-       two tracks beside them free left +6.3 and +11.7 ps and cost released paths setup. Open.
+     - No sink joined a leaf of a hit input register, and sign-off's worst hold at FF stays on
+       ``hit_o6_code[7]`` to ``u_feeder.code[295]`` at +3.10 ps (1.125 GHz); at 1.25 GHz the
+       worst hold is +5.47 ps. The arrival limit of 0.5 ps is missed: the tree moves by up to
+       +7.22 ps (1.125 GHz) and +16.98 ps (1.25 GHz) at SS in the clean run of commit 3ae5d8a
+       (record mask-eco-5). The trunk's nets gain 0.5 to 2.3 fF of coupling from new and moved
+       wires beside them, and where a column has no register tree net free of hit input
+       registers, the layer copies' leaf wire hangs on a net that also feeds their leaves.
+       Holding every clock wire and keeping the two tracks beside them free (record mask-eco-2)
+       did not meet the limit either. Open.

@@ -29,8 +29,29 @@ eco-correlation-1   Leakage ECO margins against sign-off at 800 ps              
                                                                                       build of 37b19a0
 leakage-trace-1     Leakage of the project's report against sign-off's power check    the build of 183caa5
 mutant-91           Mutant 91 of the top                                              7ac28b4
+mask-eco-5          Layer mask ECO of both grades, release run (release 1.2)          3ae5d8a
 ==================  ================================================================  ====================
 
+
+Release 1.2
+===========
+
+Release 1.2 adds the layer masks (``LAYER_MASK0`` to ``LAYER_MASK7``) to both grades' released
+tops as a functional ECO. The tiles, their views, the floorplan, the pins and the placement of
+every released cell are those of release 1.1, and ``rtl/``, ``tb/`` and ``model/`` are unchanged:
+the change is carried by the patches in ``eco/mask/``. In the run of record mask-eco-5 from commit
+3ae5d8a (``make signoff SIGNOFF_FLAGS=--release`` in a clean clone):
+
+- the 1.25 GHz grade is signed off as ``ttp_tile_1250mhz_leak`` and ``ttp_top_1250mhz_mask``, both
+  with the release bars and their records compared
+- the 1.125 GHz tile is signed off as ``ttp_tile_leak``, and the top ``ttp_top_mask`` passed 30
+  checks and failed equivalence, where sign-off's solver left two of the perceptron's product
+  registers undecided; that item is a 'tool:' row of ``signoff/pending``, and the project's own
+  equivalence check of the final netlist against the resynthesized top (``make mask-equiv``)
+  stands in
+
+The own checks of the clock arrival at the hit input registers and of the slack of untouched
+endpoints fail at both grades, and have rows of their own in ``signoff/pending``.
 
 Release 1.1
 ===========

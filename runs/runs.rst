@@ -49,6 +49,8 @@ mask-eco-3         top-g2   mask ECO    +3.2       0          +5.5       0      
 mask-eco-3         top-g2   release     +3.2       0          +5.5       0         0      6,947.0       e06a86e
 mask-eco-4         top      mask ECO    +5.5       0          +4.4       0         0      6,823.3       d35b985
 mask-eco-4         top-g2   mask ECO    +5.2       0          +3.0       0         0      6,947.9       d35b985
+mask-eco-5         top      mask ECO    +3.7       0          +3.1       0         0      6,821.6       3ae5d8a
+mask-eco-5         top-g2   release     +3.3       0          +5.6       0         0      6,951.1       3ae5d8a
 =================  =======  ==========  =========  =========  =========  ========  =====  ============  =====================
 
 
@@ -67,7 +69,9 @@ the grade's release runs, and ``eco-correlation-1`` measures the leakage ECO's t
 the first working runs of the layer mask ECO, and ``mask-eco-2`` the routing that holds the clock
 network's wires, tried against the clock arrival limit of review item M2, ``mask-eco-3`` the
 sign-off of both grades' working build, and ``mask-eco-4`` the synthesis as the released top built
-its operators, the threshold swap step and the clean ``make signoff`` of commit d35b985.
+its operators, the threshold swap step and the clean ``make signoff`` of commit d35b985, and
+``mask-eco-5`` the layer copies' leaf among the copies and the clean release run of commit
+3ae5d8a.
 
 Pictures
 --------

@@ -19,12 +19,16 @@ and the two weight memories. The 1.25 GHz grade's routed top is
 
 ## Status
 
-**Release 1.2 (layer masks) is not signed off yet.** `LAYER_MASK0` to `LAYER_MASK7` are specified
-(specification, section "Layer masks"; interface, Register map), the RTL, bench and model changes
-are patches in `eco/mask/` that `make mask-sources` applies to copies, and `make GRADE=... mask`
-adds the change to each grade's released top as a functional ECO (specification, section "Layer
-mask ECO"). rtl/, tb/ and model/ are as released, and `signoff lock` passes. Section
-[Release 1.2](#release-12) gives the last clean `make signoff` and what is open.
+**Release 1.2 (layer masks): the 1.25 GHz grade is signed off, the 1.125 GHz top is open on one
+sign-off item.** `LAYER_MASK0` to `LAYER_MASK7` are specified (specification, section "Layer
+masks"; interface, Register map), the RTL, bench and model changes are patches in `eco/mask/` that
+`make mask-sources` applies to copies, and `make GRADE=... mask` adds the change to each grade's
+released top as a functional ECO (specification, section "Layer mask ECO"). rtl/, tb/ and model/
+are as released, and `signoff lock` passes. In one clean `make signoff SIGNOFF_FLAGS=--release`
+of commit 3ae5d8a, `ttp_tile_leak`, `ttp_tile_1250mhz_leak` and `ttp_top_1250mhz_mask` gave
+`SIGNOFF PASS` with the release bars and their records compared. `ttp_top_mask` passed 30 checks
+and failed equivalence on two undecided product registers, a `tool:` row of `signoff/pending`.
+Section [Release 1.2](#release-12) gives the run and what is open.
 
 **Release 1.1: both speed grades are signed off after their leakage ECOs.** One `make signoff`
 from a clean checkout of commit 37b19a0 rebuilt both grades from the RTL, ran the leakage ECO of
@@ -64,24 +68,23 @@ gated sums of all eight tiles` for both, the 8 cycles of the specification's pip
 
 ## Release 1.2
 
-One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit d35b985 rebuilt both grades
-with both ECOs (record [mask-eco-4](runs/mask-eco-4.rst)):
+One `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 3ae5d8a rebuilt both
+grades with both ECOs and ran each configuration with the release bars, comparing its figures
+with `runs/signoff.csv` (record [mask-eco-5](runs/mask-eco-5.rst)):
 
 | Configuration | Verdict | Setup / hold | Cells added, TT leakage (goal) |
 |---|---|---|---|
-| `ttp_tile_leak` | `SIGNOFF PASS`, 28 passed (recorded, not compared) | as release 1.1 | |
-| `ttp_top_mask` (1.125 GHz) | `SIGNOFF FAIL`, 29 passed; equiv: 1 product register undecided | +5.52 / +4.43 ps | 2,309, 1.8477 mW (1.8500) |
-| `ttp_tile_1250mhz_leak` | `SIGNOFF PASS`, 28 passed (recorded, not compared) | as release 1.1 | |
-| `ttp_top_1250mhz_mask` | `SIGNOFF FAIL`, 29 passed; clocks: 64.3 ps of clock slew at TT on 16 layer copies (limit 60) | +5.23 / +3.00 ps | 2,612, 1.8687 mW (1.8717) |
+| `ttp_tile_leak` | `SIGNOFF PASS`, 29 passed | as release 1.1 | |
+| `ttp_top_mask` (1.125 GHz) | `SIGNOFF FAIL`, 30 passed; equiv: 2 product registers undecided (pending, 'tool:') | +3.71 / +3.10 ps | 2,302, 1.8470 mW (1.8492) |
+| `ttp_tile_1250mhz_leak` | `SIGNOFF PASS`, 29 passed | as release 1.1 | |
+| `ttp_top_1250mhz_mask` | `SIGNOFF PASS`, 31 passed | +3.32 / +5.47 ps | 2,654, 1.8666 mW (1.8694) |
 
-Both grades' scan flush, four-state reset and latency simulations passed (8 cycles in every
-tile), as did `mask-vt` and `mask-faults`; the clock arrival and untouched-slack checks failed
-(Open items), and at 1.25 GHz the own clock report's slew check failed on the same pins. Since that run, the 1.125 GHz top's undecided register is a `tool:` row of
-`signoff/pending`, for which `make mask-equiv` (final netlist against the resynthesized top, at
-every port) stands in. The 1.25 GHz clock slew is open: a second buffer on the layer copies'
-leaf met the slew but took their clock 43.6 ps from the port registers' mean (limit 40 ps), and
-was not kept. `signoff run --release` on the mask configurations has not run; until the slew is
-mended and both pass, release 1.2 is not signed off.
+For the 1.125 GHz top's equivalence, `make mask-equiv` stands in: it proves the final netlist
+equal to the resynthesized top at every port, and passed at both grades in that run. Both
+grades' flat timing, Vt mix and leakage bound, clock figures, scan flush, four-state reset and
+latency simulations passed (8 cycles in every tile), as did every planted fault. The clock
+arrival and untouched-slack checks failed at both grades (Open items). `runs/signoff.csv` holds
+the figures of that run's build.
 
 ## Building and signing off
 
@@ -92,7 +95,7 @@ equivalence tools, their versions and the step each one runs are listed in
 [tools/README.rst](tools/README.rst). Build results go to `build/`, best made a link to a cache
 folder.
 
-    make test                       # the CI checks, which .ci/run calls (925 s for commit 0044207 in a clean clone with an empty HOME)
+    make test                       # the CI checks, which .ci/run calls (728 s for commit 3ae5d8a in a clean clone with an empty HOME)
     make signoff                    # both grades: build, both ECOs, views, sign-off of the final levels, own checks
     make signoff-release-1-1        # release 1.1's configurations (tile and top after the leakage ECO) of both grades
     make GRADE=1250mhz mask         # the layer mask ECO of one grade's top, then mask-views, mask-checks
@@ -124,20 +127,20 @@ the table of every make target.
 ## Open items
 
 Release 1.2, layer masks (records [mask-eco-1](runs/mask-eco-1.rst) to
-[mask-eco-4](runs/mask-eco-4.rst)):
+[mask-eco-5](runs/mask-eco-5.rst)). Each item has a row in `signoff/pending` with its best
+figure; the rows of the own checks (`mask-own:*`) name no sign-off configuration and were added
+after the release run:
 
-- `ttp_top_1250mhz_mask` clock slew at TT: 64.3 ps at the 16 layer copies of band column 1,
-  whose leaf buffer stands 56 um away (limit 60 ps); then the tiles' record comparison and
-  `signoff run --release` on both mask configurations (section Release 1.2).
-- `ttp_top_mask` equivalence: sign-off leaves `product[4][8]` of the perceptron undecided at its
-  solver's fixed effort (`signoff/pending`, 'tool:' row); `make mask-equiv` stands in.
-- The clock reaches the hit input registers later than in the released top, by +4.9 ps
-  (1.125 GHz) and +22.2 ps (1.25 GHz) at SS in the run of d35b985, against the review's limit of
-  0.5 ps (review item M2). New and moved wires beside the clock trunk add to its load; held
-  routing (`MASK_ROUTE_MODE=held`, record mask-eco-2) did not meet the limit either.
-- Endpoints that share no net with the change lose up to 19.2 ps (1.125 GHz) and 32.5 ps
-  (1.25 GHz) of setup at SS, more than the record's tolerance of 2 % of the period; at
-  1.25 GHz they lose 19.2 ps at FF too.
+- `ttp_top_mask` equivalence: sign-off leaves `product[7][8]` and `product[8][8]` of the
+  perceptron undecided at its solver's fixed effort (`signoff/pending`, 'tool:' row), so the
+  1.125 GHz top is not signed off and its `--release` run fails; `make mask-equiv` stands in.
+- The clock reaches the hit input registers later than in the released top, by +7.2 ps
+  (1.125 GHz) and +17.0 ps (1.25 GHz) at SS in the run of 3ae5d8a, against the review's limit of
+  0.5 ps (review item M2). New and moved wires beside the clock trunk add to its load, and at
+  1.125 GHz the layer copies' leaf wire hangs on a net that also feeds hit input registers' leaves.
+- Endpoints that share no net with the change lose up to 23.5 ps (1.125 GHz) and 28.1 ps
+  (1.25 GHz) of setup at SS, more than the record's tolerance of 2 % of the period; at 1.25 GHz
+  they lose 16.0 ps at FF, which the check also fails.
 - Released registers that the new logic reads carry a buffer's load.
 
 Release 1.1:
@@ -159,4 +162,4 @@ Gila-TTP release notes, section Open items, give them in full with the others.
   equivalent.
 - After an accept at the age limit the readout receiver may hold `rd_ready` low for 26 cycles in
   all during a packet, or up to 51 cycles in one stretch, below the plan's 64.
-- `make test` takes 16 to 22 minutes, close to the 20-minute aim.
+- `make test` took 12 to 22 minutes in clean clones, close to the 20-minute aim.
