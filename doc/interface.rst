@@ -606,6 +606,10 @@ Requests that meet
        an offer of ``s_axi_awready`` or ``s_axi_arready`` that completes in the cycle the reset
        begins. A table or weight write answered this way may or may not have landed, so you must
        write it again.
+   * - Master reset while the AXI side offers its ready signals
+     - The master drops its valids at once, and the AXI side sees the AXI reset three edges later.
+       An offer that meets low valids at the edge where it would complete is no transfer. Nothing
+       reaches the core, nothing is answered, and the AXI side waits for the next request.
    * - Access in the first cycle after a reset ends
      - After a core reset, the AXI side offers its ready signals again from its first edge at
        which the synchronized core reset is no longer asserted, and the access is served normally. After an

@@ -551,6 +551,11 @@ or an offer that completes in the cycle the reset begins, is answered once with 
 never replayed. After a core reset ``run`` is 0, so any bin in progress when the reset ends is
 scored as zero and makes no decision.
 
+An AXI reset of the master drops its valids at once, while the AXI side enters reset three edges
+later. An offer completes only at an edge where the valids it answers are still 1. One that meets
+low valids is no transfer: the AXI side returns to idle, passes nothing to the core and answers
+nothing.
+
 Minimum lengths
 ---------------
 

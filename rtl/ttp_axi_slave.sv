@@ -84,12 +84,16 @@ module ttp_axi_slave (
           end
         end
 
-        // Valid stays high until the handshake, so the offer always completes. One that ends on
-        // the first edge of a core reset is answered here and never passed on.
+        // An offer completes only at an edge where the valids are still high. A master reset drops
+        // them at once, three edges before rst_axi follows, and an offer that meets low valids is
+        // no transfer: nothing is passed on or answered. One that completes on the first edge of a
+        // core reset is answered here and never passed on.
         OFFER_WRITE: begin
           write_ready <= 1'b0;
           read_first <= 1'b1;
-          if (core_rst) begin
+          if (!write_pending) begin
+            state <= IDLE;
+          end else if (core_rst) begin
             response_error <= 1'b1;
             response_data <= '0;
             s_axi_bvalid <= 1'b1;
@@ -103,7 +107,9 @@ module ttp_axi_slave (
         OFFER_READ: begin
           read_ready <= 1'b0;
           read_first <= 1'b0;
-          if (core_rst) begin
+          if (!read_pending) begin
+            state <= IDLE;
+          end else if (core_rst) begin
             response_error <= 1'b1;
             response_data <= '0;
             s_axi_rvalid <= 1'b1;

@@ -70,6 +70,16 @@ def reset(args):
     copy_rtl(args.rtl_list, pathlib.Path(args.out), {"ttp_config.sv": config})
 
 
+def axi_offer(args):
+    """Let the AXI slave complete every offer whatever the valids, so an access dropped by a master reset is done."""
+
+    def slave(text, where):
+        text = replace_once(text, "if (!write_pending) begin", "if (1'b0) begin", where)
+        return replace_once(text, "if (!read_pending) begin", "if (1'b0) begin", where)
+
+    copy_rtl(args.rtl_list, pathlib.Path(args.out), {"ttp_axi_slave.sv": slave})
+
+
 def gate_enable(args):
     """Tie the enable of one clock gate low in a netlist copy, so the registers behind it never see their reset."""
     text = pathlib.Path(args.netlist).read_text()
@@ -148,6 +158,11 @@ def main():
     command.add_argument("--rtl-list", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=reset)
+
+    command = faults.add_parser("axi-offer", help=axi_offer.__doc__)
+    command.add_argument("--rtl-list", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=axi_offer)
 
     command = faults.add_parser("gate-enable", help=gate_enable.__doc__)
     command.add_argument("--netlist", required=True)
