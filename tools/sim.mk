@@ -118,13 +118,21 @@ sim-latency: $(SIM_DIR)/rtl.f
 		$(call sim_latency_args,$(SIM_DIR)/rtl.f,$(seed)),latency);) \
 		[ $$failed -eq 0 ]
 
+# AXI offers dropped by a master reset, on the RTL
+sim_axi_dropped_args = --top axi_dropped_tb +incdir+tb/checks -f $(1) tb/checks/axi_dropped_tb.sv
+
+sim-axi-dropped: $(SIM_DIR)/rtl.f
+	@failed=0; $(call sim_bench,sim-axi-dropped,$(SIM_DIR)/axi_dropped/rtl.log,\
+		$(call sim_axi_dropped_args,$(SIM_DIR)/rtl.f),axi dropped); \
+		[ $$failed -eq 0 ]
+
 # Each check on a spoiled input
 # Scan: a tile flop is dropped from chain 0 in a netlist copy, and the end inverter of top chain 50 is flipped
 # in a record copy. Reset: the settings clock gate loses its reset term in an RTL copy, and its enable is tied
 # low in a netlist copy, so CTRL keeps what it held. The RTL run starts from the scan load, because from all-X
 # the unknown enable lets the gated clock through during reset and hides the fault.
 # Latency: four repeater stages between the tiles and the classifier must fail, and three must still pass at
-# the limit.
+# the limit. Dropped AXI offers: the slave completes every offer in an RTL copy, whatever the valids.
 SIM_FAULTS := $(SIM_DIR)/faults
 sim-scan-faults: $(SIM_CELLS)
 	@$(call sim_need,$(SIM_TILE_NETLIST) $(SIM_TOP_NETLIST) $(SIM_TILE_CHAINS) $(SIM_TOP_CHAINS),sim-scan-faults)
@@ -167,15 +175,22 @@ sim-latency-faults: $(SIM_DIR)/rtl.f
 			$(call sim_latency_args,$(SIM_FAULTS)/latency_3/rtl.f,1),latency); \
 		[ $$failed -eq 0 ]
 
+sim-axi-dropped-faults: $(SIM_DIR)/rtl.f
+	@$(PYTHON) scripts/sim_fault.py axi-offer --rtl-list $(SIM_DIR)/rtl.f --out $(SIM_FAULTS)/axi_offer
+	@failed=0; \
+		$(call sim_fault,sim-axi-dropped-faults offer without valids,$(SIM_FAULTS)/axi_offer/rtl.log,\
+			$(call sim_axi_dropped_args,$(SIM_FAULTS)/axi_offer/rtl.f),axi dropped,with no write transferred); \
+		[ $$failed -eq 0 ]
+
 sim-faults:
-	@failed=0; for target in sim-scan-faults sim-reset-faults sim-latency-faults; do \
+	@failed=0; for target in sim-scan-faults sim-reset-faults sim-latency-faults sim-axi-dropped-faults; do \
 		$(sim_make) $$target || failed=1; done; [ $$failed -eq 0 ]
 
 # All simulation checks
 sim-checks:
-	@failed=0; for target in sim-scan sim-reset sim-latency sim-faults; do \
+	@failed=0; for target in sim-scan sim-reset sim-latency sim-axi-dropped sim-faults; do \
 		$(sim_make) $$target || failed=1; done; \
 		if [ $$failed -eq 0 ]; then echo "sim-checks: PASS"; else echo "sim-checks: FAIL"; exit 1; fi
 
-.PHONY: sim-scan sim-scan-tile sim-scan-top sim-reset sim-reset-rtl sim-reset-gates sim-latency \
-	sim-faults sim-scan-faults sim-reset-faults sim-latency-faults sim-checks
+.PHONY: sim-scan sim-scan-tile sim-scan-top sim-reset sim-reset-rtl sim-reset-gates sim-latency sim-axi-dropped \
+	sim-faults sim-scan-faults sim-reset-faults sim-latency-faults sim-axi-dropped-faults sim-checks
