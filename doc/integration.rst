@@ -764,9 +764,9 @@ grade from its own lists.
 Scan enable
 -----------
 
-The grade's layout times the paths from ``scan_en`` to the SE pins of the scan flops and to the
-tiles' ``scan_en`` pins over four ``core_clk`` cycles (3,200 ps), with hold on the launching edge
-(Gila-TTP specification, Scan enable at 1.25 GHz). This is a requirement on your test controller.
+Each grade's layout times the paths from ``scan_en`` to the SE pins of the scan flops and to the
+tiles' ``scan_en`` pins over three ``core_clk`` cycles at 1.125 GHz (2,667 ps) and four at
+1.25 GHz (3,200 ps), with hold on the launching edge (Gila-TTP specification, Scan enable). This is a requirement on your test controller.
 It must change ``scan_en`` only while both clocks run at the 5.0 ns shift period, within 2,000 ps
 after an edge, and it must run the capture cycles at the shift period as well. The relation does
 not hold for a capture at the functional period. Sign-off and the views hold ``scan_en`` at 0 in

@@ -1271,28 +1271,49 @@ tile's timing model, whose arcs hold the tile's own delays and not its budget. T
 therefore held by the tile's sign-off on the tile side and by flat timing across the hierarchy on
 the whole path.
 
-Scan enable at 1.25 GHz
------------------------
+Scan enable
+-----------
 
 Sign-off holds ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, so no sign-off mode times its
 paths. The layout flow frees it after reading the functional constraints, so that shift paths get
 hold repair, and then reads the grade's relation for the freed enable
-(``constraints/ttp_tile_1250mhz_scan_en.sdc`` and ``constraints/ttp_top_1250mhz_scan_en.sdc``).
-The relation replaces the setup false path that the 1.125 GHz top flow uses, so that the enable's
-paths are timed against what test really allows. Timed as a functional input at 800 ps instead,
-they would fail by 82.2 ps in the tile and 832.0 ps at the top.
+(``constraints/ttp_top_1125mhz_scan_en.sdc``, ``constraints/ttp_tile_1250mhz_scan_en.sdc`` and
+``constraints/ttp_top_1250mhz_scan_en.sdc``), so that the enable's paths are timed against what
+test really allows. The 1.125 GHz tile has no relation and times ``scan_en`` as a functional
+input, which it meets. Timed as a functional input at 800 ps instead, the enable's paths would
+fail by 82.2 ps in the tile and 832.0 ps at the top.
 
 In test, ``scan_en`` changes only between shift and capture cycles, which both run at the 5.0 ns
 shift period, and it arrives within the 2,000 ps shift budget after an edge. It therefore has
-3,000 ps to reach every SE pin before the next edge. The relation is a setup multicycle of four
+3,000 ps to reach every SE pin before the next edge. Each relation is a setup multicycle of *n*
 ``core_clk`` cycles from the ``scan_en`` port to those SE pins, and at the top also to the tiles'
 ``scan_en`` pins, with hold kept on the launching edge. Counted on ``core_clk``, which launches
-``scan_en``, it gives the ``axi_clk`` flops the same 3,200 ps. With the functional input budget,
-the paths must settle in 2,755 ps from the top's pin and in 2,635 ps from the tile's, both within
-3,000 ps. Five cycles would ask for more than the shift clock gives.
+``scan_en``, it gives the ``axi_clk`` flops the same time. *n* is the largest count whose time,
+less the functional input budget, stays within 3,000 ps:
 
 .. list-table::
    :header-rows: 1
+
+   * - Grade
+     - *n*
+     - Time
+     - Less the input budget
+     - *n* + 1 would ask for
+   * - 1.125 GHz, top
+     - 3
+     - 2,667 ps
+     - 2,222 ps (445 ps budget)
+     - 3,111 ps
+   * - 1.25 GHz, top
+     - 4
+     - 3,200 ps
+     - 2,755 ps (445 ps budget)
+     - 3,555 ps
+   * - 1.25 GHz, tile
+     - 4
+     - 3,200 ps
+     - 2,635 ps
+     - 3,435 ps
 
    * - Figure on release 1.0's layout at 800 ps, SS
      - Tile

@@ -57,16 +57,11 @@ if {$::clock_tree_built} {
 }
 
 # Free scan_en as the layout flow does
-# The layout flow times scan_en against the functional clock with the grade's stated relation, and without one
-# the top's flow leaves its setup to the shift mode. Held, scan_en stays at 0 as the constraints set it, which is
-# sign-off's view.
+# The layout flow times scan_en against the functional clock with the grade's stated relation. Held, scan_en stays
+# at 0 as the constraints set it, which is sign-off's view.
 if {$scan_en eq "free"} {
     unset_case_analysis [get_ports scan_en]
-    if {$level eq "ttp_top"} {
-        relate_scan_enable set_false_path -setup -from \[get_ports scan_en\]
-    } else {
-        relate_scan_enable
-    }
+    relate_scan_enable
 }
 
 # Read or estimate the parasitics

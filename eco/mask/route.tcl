@@ -11,7 +11,7 @@ read_db $::env(FLOW_DB)
 set ::clock_tree_built 1
 read_checked_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
-relate_scan_enable set_false_path -setup -from \[get_ports scan_en\]
+relate_scan_enable
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer

@@ -282,10 +282,10 @@ read_checked_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 global_connect
 
-# Leave the scan enable's setup to the shift mode
+# Time the scan enable by the grade's relation
 # Freed, scan_en would be timed against the functional clock with the functional port budget, which it never runs
-# at. The shift mode times its setup at 5 ns, and its hold stays in this repair.
-relate_scan_enable set_false_path -setup -from \[get_ports scan_en\]
+# at. Each grade states the cycles it has to reach the SE pins, and its hold stays in this repair.
+relate_scan_enable
 
 # Buffer the inputs that still meet gates
 # Sign-off wants a buffer at every port. Placement buffered most inputs for load, but some go straight into

@@ -20,8 +20,8 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$cor
 puts "views $corner: ${top}_$corner.lib written"
 
 # Report the tree and timing at this corner
-# The model keeps the scan enable's checks. The report leaves its setup to the shift mode, as the flow does.
-relate_scan_enable set_false_path -setup -from \[get_ports scan_en\]
+# The model keeps the scan enable's checks. The report times it by the grade's relation, as the flow does.
+relate_scan_enable
 report_clock_figures "views $corner" $out/logs/clock_$corner.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/logs/setup_$corner.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/logs/hold_$corner.rpt
