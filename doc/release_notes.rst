@@ -77,7 +77,9 @@ RTL freeze
 The RTL is frozen at commit f6b4a21, the last commit that changed ``rtl/``. No path report of the
 1.25 GHz grade needed an RTL change, because the grade's settings closed every group. A later RTL
 change needs a reason from a report, a review finding or a failing test, and must be signed off
-again at both grades.
+again at both grades. Commit db90caa is such a change: the AXI slave's offer now completes only
+while the valids are high, for which ``make sim-axi-dropped`` failed before the mend. Its layouts
+and sign-off are open.
 
 Rebuilding and judging release 1.1
 ----------------------------------

@@ -49,7 +49,8 @@ mask_vectors_current() {
 step model python3 model/test_model.py
 step vectors vectors_current
 
-# Function of the released top and of the top with layer masks, then the four-state reset and latency on the RTL
+# Function of the released top and of the top with layer masks, then the four-state reset, latency and dropped
+# AXI offers on the RTL
 # The patched copy holds every released module, so its coverage and mutants stand for both. The released top
 # runs its lock, design and bench.
 function_checks() {
@@ -59,6 +60,7 @@ function_checks() {
     step mask_function signoff_step "$out/mask_function.signoff" run signoff/ttp_top_mask.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/mask_function"
     step reset_rtl make sim-reset-rtl
     step latency make sim-latency
+    step axi_dropped make sim-axi-dropped sim-axi-dropped-faults
 }
 
 # The released top's lock, design and bench, the tile flow through placement, its equivalence and its floorplan
@@ -93,7 +95,7 @@ flow_group=$!
 wait "$function_group" "$flow_group"
 
 # Count every step, a step without an outcome as failed
-steps=(model vectors top_function mask_sources mask_model mask_vectors mask_function tile_function reset_rtl latency tile_place tile_equiv tile_floorplan tile_vt
+steps=(model vectors top_function mask_sources mask_model mask_vectors mask_function tile_function reset_rtl latency axi_dropped tile_place tile_equiv tile_floorplan tile_vt
     tile_early top_place top_floorplan top_vt top_early grade_tile_place grade_tile_floorplan grade_tile_vt grade_tile_early)
 passed=0
 failed=0

@@ -23,12 +23,19 @@ and the two weight memories. The 1.25 GHz grade's routed top is
 sign-off item.** `LAYER_MASK0` to `LAYER_MASK7` are specified (specification, section "Layer
 masks"; interface, Register map), the RTL, bench and model changes are patches in `eco/mask/` that
 `make mask-sources` applies to copies, and `make GRADE=... mask` adds the change to each grade's
-released top as a functional ECO (specification, section "Layer mask ECO"). rtl/, tb/ and model/
-are as released, and `signoff lock` passes. In one clean `make signoff SIGNOFF_FLAGS=--release`
-of commit 3ae5d8a, `ttp_tile_leak`, `ttp_tile_1250mhz_leak` and `ttp_top_1250mhz_mask` gave
-`SIGNOFF PASS` with the release bars and their records compared. `ttp_top_mask` passed 30 checks
+released top as a functional ECO (specification, section "Layer mask ECO"). At commit
+3ae5d8a, rtl/, tb/ and model/ are as released, and `signoff lock` passes. In one clean `make
+signoff SIGNOFF_FLAGS=--release` of that commit, `ttp_tile_leak`, `ttp_tile_1250mhz_leak` and
+`ttp_top_1250mhz_mask` gave `SIGNOFF PASS` with the release bars and their records compared. `ttp_top_mask` passed 30 checks
 and failed equivalence on two undecided product registers, a `tool:` row of `signoff/pending`.
 Section [Release 1.2](#release-12) gives the run and what is open.
+
+**Since that run, two changes wait for new layouts of both grades' tops.** The AXI slave no longer
+carries out an offer whose valids a master reset dropped (commit db90caa, the top's RTL; the bench
+`make sim-axi-dropped` failed on the released RTL and passes now), and the 1.125 GHz top times
+`scan_en` by a stated relation of three `core_clk` cycles instead of leaving its setup untimed
+(commit 221d8e6; specification, section Scan enable). No layout or sign-off of these commits has
+been recorded; the figures below are those of their runs' commits.
 
 **Release 1.1: both speed grades are signed off after their leakage ECOs.** One `make signoff`
 from a clean checkout of commit 37b19a0 rebuilt both grades from the RTL, ran the leakage ECO of
@@ -142,6 +149,9 @@ after the release run:
   (1.25 GHz) of setup at SS, more than the record's tolerance of 2 % of the period; at 1.25 GHz
   they lose 16.0 ps at FF, which the check also fails.
 - Released registers that the new logic reads carry a buffer's load.
+- The AXI offer mend and the 1.125 GHz `scan_en` relation (Status) are not yet laid out or signed
+  off at either grade. On the mended RTL the patched design's bench leaves a new mutant alive
+  (109, `OFFER_WRITE`'s case match in `u_axi.response_error`), which needs a better test.
 
 Release 1.1:
 
