@@ -120,6 +120,19 @@ grep -h '^PASS\|^FAIL\|^FIGURE' $(CHECKS)/vt/mix_*.txt $(CHECKS)/vt/leakage_*/se
 if [ $$failed = 0 ]; then echo "checks-vt: PASS"; else echo "checks-vt: FAIL"; false; fi
 endef
 
+# Scan enable tree of the flat top by the grade's relation: setup at SS, hold at FF
+define check_scan_enable
+rm -rf $(CHECKS)/scan_enable; mkdir -p $(CHECKS)/scan_enable; \
+echo "checks-scan-enable: views from $(CHECK_FLOW)"; \
+failed=0; for corner in SS FF; do \
+	echo "checks-scan-enable: ttp_top at $$corner"; \
+	$(call timing_check,scripts/scan_enable_timing.tcl,ttp_top,func,$${corner},$(CHECKS)/scan_enable/$${corner},\
+		CHECK_GRADE=$(GRADE) CHECK_RELATION=constraints/ttp_top_$(GRADE)_scan_en.sdc) || failed=1; \
+done; \
+grep -h '^PASS\|^FAIL' $(CHECKS)/scan_enable/*/session.log > $(CHECKS)/scan_enable/verdicts.txt; \
+if [ $$failed = 0 ]; then echo "checks-scan-enable: PASS"; else echo "checks-scan-enable: FAIL"; false; fi
+endef
+
 # Scan inputs in functional mode, on the routed netlists of the tile and of the flat top
 # The top's functional constraints cut the paths from its scan inputs, and this check is their proof.
 define check_scan_inputs
@@ -143,6 +156,8 @@ checks-layout:
 	@$(check_layout)
 checks-vt:
 	@$(check_vt)
+checks-scan-enable:
+	@$(check_scan_enable)
 
 # Every script, each run to the end
 signoff-scripts:
@@ -152,12 +167,13 @@ signoff-scripts:
 	( $(check_layout) ) || failed="$$failed checks-layout"; \
 	( $(check_vt) ) || failed="$$failed checks-vt"; \
 	( $(check_scan_inputs) ) || failed="$$failed checks-scan-inputs"; \
+	( $(check_scan_enable) ) || failed="$$failed checks-scan-enable"; \
 	cat $(CHECKS)/flat/verdicts.txt $(CHECKS)/clocks/verdicts.txt $(CHECKS)/layout/verdicts.txt $(CHECKS)/vt/verdicts.txt \
-		$(CHECKS)/scan_inputs/verdicts.txt > $(CHECKS)/verdicts.txt; \
+		$(CHECKS)/scan_inputs/verdicts.txt $(CHECKS)/scan_enable/verdicts.txt > $(CHECKS)/verdicts.txt; \
 	echo "signoff-scripts: $$(grep -c '^PASS' $(CHECKS)/verdicts.txt) items passed, $$(grep -c '^FAIL' $(CHECKS)/verdicts.txt) failed"; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts: FAIL in$$failed"; exit 1; fi; echo "signoff-scripts: PASS"
 
-.PHONY: checks-flat checks-clocks checks-layout checks-vt checks-scan-inputs signoff-scripts
+.PHONY: checks-flat checks-clocks checks-layout checks-vt checks-scan-inputs checks-scan-enable signoff-scripts
 
 # Sign-off scripts on spoiled inputs
 # Each fault is planted in a copy under the checks folder's faults and must make its script fail on the item named.
@@ -177,7 +193,7 @@ endef
 
 signoff-scripts-faults:
 	@rm -rf $(FAULTS) && mkdir -p $(FAULTS)/flat_period $(FAULTS)/flat_parasitics $(FAULTS)/flat_wires $(FAULTS)/clocks \
-		$(FAULTS)/layout $(FAULTS)/vt $(FAULTS)/leakage $(FAULTS)/scan_inputs
+		$(FAULTS)/layout $(FAULTS)/vt $(FAULTS)/leakage $(FAULTS)/scan_inputs $(FAULTS)/scan_enable
 	@failed=0; \
 	sed 's/-period $(GRADE_PERIOD) /-period 500 /' $(TOP_SDC) > $(FAULTS)/flat_period/ttp_top_func.sdc; \
 	$(call expect_fault,flat timing period,^FAIL setup func SS,$(FAULTS)/flat_period/run.log,\
@@ -211,6 +227,11 @@ signoff-scripts-faults:
 	$(call expect_fault,scan inputs,^FAIL scan inputs reach only SI pins ttp_tile: .*/D .SDFH,$(FAULTS)/scan_inputs/run.log,\
 		$(call timing_check,scripts/scan_inputs.tcl,ttp_tile,func,SS,$(FAULTS)/scan_inputs,\
 			TILE_NETLIST=$(FAULTS)/scan_inputs/ttp_tile.v)) || failed=1; \
+	sed 's/-setup -start [0-9]*/-setup -start 1/; s/-hold -start [0-9]*/-hold -start 0/' constraints/ttp_top_$(GRADE)_scan_en.sdc \
+		> $(FAULTS)/scan_enable/ttp_top_scan_en.sdc; \
+	$(call expect_fault,scan enable,^FAIL scan_en setup SS,$(FAULTS)/scan_enable/run.log,\
+		$(call timing_check,scripts/scan_enable_timing.tcl,ttp_top,func,SS,$(FAULTS)/scan_enable,\
+			CHECK_GRADE=$(GRADE) CHECK_RELATION=$(FAULTS)/scan_enable/ttp_top_scan_en.sdc)) || failed=1; \
 	if [ $$failed = 0 ]; then echo "signoff-scripts-faults: every fault caught"; \
 	else echo "signoff-scripts-faults: FAIL"; exit 1; fi
 
