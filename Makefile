@@ -300,7 +300,7 @@ include eco/mask/mask.mk
 views: eco-views
 .PHONY: views
 
-# Sign-off of both grades (release 1.2)
+# Sign-off of both grades
 # Builds both grades side by side to GDS, with the leakage ECO of each level, the layer mask ECO of the top and
 # their views, runs the sign-off command on each grade's tile ECO configuration and then on its layer mask top's,
 # which reads the tile's run, and runs each grade's own scripts and simulations on those final databases (flat
@@ -353,6 +353,7 @@ signoff-own:
 	echo "signoff-own: grade $(GRADE), every script and simulation passed"
 
 # Release 1.1's configurations of both grades from the same build: each tile and top after its leakage ECO
+# The top comes from the RTL of the checkout, so this judges release 1.1 itself only at release 1.1's commit.
 signoff-release-1-1:
 	@failed=""; \
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) eco-signoff || failed="$$failed $(grade)";) \

@@ -1460,9 +1460,11 @@ Synthesis takes the grade's period from its constraints and has no other setting
 Layer mask ECO
 ==============
 
-Release 1.2 adds the layer masks (section "Layer masks") to the released top of each grade as a
-functional ECO. The tiles, their views, the floorplan, the pins and the port budgets stay as in
-release 1.1, and only the top's database after the leakage ECO changes. ``make GRADE=... mask``
+The layer masks (section "Layer masks") are added to each grade's top as a functional ECO on the
+top's database after the leakage ECO. That top is laid out from the RTL in ``rtl/`` as for every
+release, and in this section it is called the released top and its cells the released cells. The
+tiles, their views, the floorplan, the pins and the port budgets stay as in release 1.1, and only
+the top's database after the leakage ECO changes. ``make GRADE=... mask``
 runs the ECO into ``MASK_BUILD`` (``build/mask_flow`` and ``build/1250mhz/mask_flow``), and the
 patched copies of the RTL, the bench and the model that both grades share go to ``build/mask``.
 
@@ -1471,7 +1473,7 @@ What changes
 
 The patched RTL is synthesized with the grade's settings, and with the released top's synthesis
 record of how it built each operator: every operator that the change leaves alone, and that
-feeds the same registers, is built as recorded (100 of 112 at 1.125 GHz, 106 of 118 at
+feeds the same registers, is built as recorded (99 of 112 at 1.125 GHz, 105 of 118 at
 1.25 GHz). Without the record the perceptron's multipliers came out in other structures, and the
 equivalence check could not decide two of their registers at 1.125 GHz (record: layer mask ECO,
 synthesis as the released top built it). Every endpoint of that netlist whose
@@ -1553,8 +1555,8 @@ alone, and swaps cells between thresholds of the same footprint wherever setup k
 3 ps. A swap keeps the cell's place and pins, so nothing is routed after it. The clock network,
 the registers, the macros and the code gates keep their masters, a swap may take no scene's hold
 below zero, and released cells that change their threshold count in the leakage goal (Goals). In
-the release build it swaps six cells at 1.125 GHz and four at 1.25 GHz, and takes setup on
-sign-off's wires from +1.4 to +3.8 ps and from -10.7 to +3.3 ps.
+the build of record top-rebuild-1 it swaps no cell at 1.125 GHz, where setup on sign-off's wires
+is +4.4 ps, and one cell at 1.25 GHz, which takes it from -4.5 to +3.1 ps.
 
 The router also moves wires of nets that it was not asked to route, clock trunks among them. A
 second routing mode (``MASK_ROUTE_MODE=held``) holds every clock wire as a fixed shape and keeps
@@ -1587,14 +1589,16 @@ its own:
      - The changed cones bring about 1,160 cells, the new flops and gates 197, the port, tap and
        clock buffers about 160, and repair adds up to about 1,200 buffers on long new nets.
    * - Leakage at TT, at most
-     - 1.8492 mW
-     - 1.8694 mW
-     - The released top's figure in the sign-off of release 1.1 (1.8326 and 1.8487 mW) plus the
+     - 1.8533 mW
+     - 1.8660 mW
+     - The released top's figure in the power check of its own sign-off configuration
+       (``ttp_top_leak`` and ``ttp_top_1250mhz_leak``: 1.8365 and 1.8480 mW, record
+       top-rebuild-1, rounded up to 0.1 uW) plus the
        added cells' own leakage, each cell at the worst state that the kit's TT Liberty gives it,
        and each released cell that the ECO's last step swapped to another threshold at its new
-       master's worst state, rounded up to 0.1 uW (``make GRADE=... mask-vt`` prints it: 16.5
-       and 20.6 uW for the cells of the release build, of which 0.05 and 0.03 uW for six and
-       four swapped cells). Sign-off weighs each state by the workload's duty, so these cells
+       master's worst state, rounded up to 0.1 uW (``make GRADE=... mask-vt`` prints it: 16.8
+       and 18.0 uW for the cells of the build of record top-rebuild-1, of which 0.001 uW for the
+       one cell swapped at 1.25 GHz). Sign-off weighs each state by the workload's duty, so these cells
        cannot leak more than this bound, and only a change in the other released cells' leakage
        (another duty in the workload) can break the goal. The bound follows the added cells, so a
        change of the ECO that adds others sets the goal again from its build.

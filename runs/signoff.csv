@@ -97,20 +97,20 @@ ttp_top_1250mhz_leak,synth_cells,28067
 ttp_top_1250mhz_leak,timed_endpoints,31149
 ttp_top_1250mhz_leak,wire_length_um,490206
 ttp_top_1250mhz_mask,bench_cycles_per_bin,16
-ttp_top_1250mhz_mask,cell_area_um2,6951.13
+ttp_top_1250mhz_mask,cell_area_um2,6935.74
 ttp_top_1250mhz_mask,core_area_um2,26140.6
 ttp_top_1250mhz_mask,die_area_um2,72919.2
 ttp_top_1250mhz_mask,excepted_endpoints,136
 ttp_top_1250mhz_mask,exceptions,14
-ttp_top_1250mhz_mask,hold_slack_ns,0.005467
+ttp_top_1250mhz_mask,hold_slack_ns,0.003792
 ttp_top_1250mhz_mask,max_delays_ns,2.445
 ttp_top_1250mhz_mask,multicycles,3
 ttp_top_1250mhz_mask,period_ns,0.8
-ttp_top_1250mhz_mask,power_mw,116.399
-ttp_top_1250mhz_mask,setup_slack_ns,0.003318
-ttp_top_1250mhz_mask,synth_cells,29127
-ttp_top_1250mhz_mask,timed_endpoints,31929
-ttp_top_1250mhz_mask,wire_length_um,559470
+ttp_top_1250mhz_mask,power_mw,116.42
+ttp_top_1250mhz_mask,setup_slack_ns,0.002787
+ttp_top_1250mhz_mask,synth_cells,29126
+ttp_top_1250mhz_mask,timed_endpoints,31931
+ttp_top_1250mhz_mask,wire_length_um,555088
 ttp_top_leak,bench_cycles_per_bin,16
 ttp_top_leak,cell_area_um2,6548.93
 ttp_top_leak,core_area_um2,26140.6
@@ -127,17 +127,17 @@ ttp_top_leak,synth_cells,27336
 ttp_top_leak,timed_endpoints,31151
 ttp_top_leak,wire_length_um,484845
 ttp_top_mask,bench_cycles_per_bin,16
-ttp_top_mask,cell_area_um2,6821.63
+ttp_top_mask,cell_area_um2,6976.31
 ttp_top_mask,core_area_um2,26140.6
 ttp_top_mask,die_area_um2,72919.2
 ttp_top_mask,excepted_endpoints,136
 ttp_top_mask,exceptions,14
-ttp_top_mask,hold_slack_ns,0.003098
+ttp_top_mask,hold_slack_ns,0.004687
 ttp_top_mask,max_delays_ns,2.445
 ttp_top_mask,multicycles,3
 ttp_top_mask,period_ns,0.889
-ttp_top_mask,power_mw,109.001
-ttp_top_mask,setup_slack_ns,0.00371
-ttp_top_mask,synth_cells,28637
-ttp_top_mask,timed_endpoints,31931
-ttp_top_mask,wire_length_um,541641
+ttp_top_mask,power_mw,109.094
+ttp_top_mask,setup_slack_ns,0.004389
+ttp_top_mask,synth_cells,28387
+ttp_top_mask,timed_endpoints,31937
+ttp_top_mask,wire_length_um,543887

@@ -13,8 +13,8 @@ MASK_CASES := $(wildcard eco/mask/cases/*)
 $(MASK_BUILD)/%: private LAYOUT_THREADS = $(MASK_THREADS)
 
 # Patched copies of the RTL, the bench and the model
-# rtl/, tb/ and model/ stay as released. The RTL copy, which the layout reads, is made apart from the bench and
-# the model, so that a change of the bench does not redo the layout.
+# rtl/, tb/ and model/ hold the design without the layer masks. The RTL copy, which the layout reads, is made
+# apart from the bench and the model, so that a change of the bench does not redo the layout.
 $(MASK_SRC)/rtl.sha: FORCE
 	$(call stamp,eco/mask/rtl.patch $(shell find rtl -type f | sort))
 
@@ -343,10 +343,11 @@ mask-compare: $(MASK_VIEWS)/ttp_top_func.sdc $(TOP_ECO_VIEWS)/ttp_top_func.sdc $
 .PHONY: mask-compare
 
 # Vt mix of the changed top and its leakage at TT against the released top's, each from the leakage session,
-# and the bound of the sign-off configuration's leakage goal: the released top's sign-off figure (release 1.1, records
-# eco-1 and signoff-6) plus the added cells' own leakage at their worst state in the kit's TT Liberty
-MASK_RELEASED_LEAKAGE_MW_1125mhz := 1.8326
-MASK_RELEASED_LEAKAGE_MW_1250mhz := 1.8487
+# and the bound of the sign-off configuration's leakage goal: the sign-off figure of the top that the ECO starts
+# from (its leakage ECO's configuration, power check alone, record top-rebuild-1), rounded up to 0.1 uW, plus the
+# added cells' own leakage at their worst state in the kit's TT Liberty
+MASK_RELEASED_LEAKAGE_MW_1125mhz := 1.8365
+MASK_RELEASED_LEAKAGE_MW_1250mhz := 1.8480
 MASK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ,\
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))))
 mask-vt: CHECK_FLOW = $(ECO_BUILD)
