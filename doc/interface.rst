@@ -605,7 +605,8 @@ Requests that meet
      - Answered exactly once with SLVERR, and never replayed after the reset. This also holds for
        an offer of ``s_axi_awready`` or ``s_axi_arready`` that completes in the cycle the reset
        begins. A table or weight write answered this way may or may not have landed, so you must
-       write it again.
+       write it again. A response that the AXI side already presents when the core reset begins
+       keeps its code and data until you take it.
    * - Master reset while the AXI side offers its ready signals
      - The master drops its valids at once, and the AXI side sees the AXI reset three edges later.
        An offer that meets low valids at the edge where it would complete is no transfer. Nothing

@@ -17,6 +17,28 @@ diff -ruN orig/tb/ttp_tb.sv new/tb/ttp_tb.sv
        end
        "incomplete_bin": run_vectors("incomplete_bin");
        "core_reset": run_core_reset();
+diff -ruN orig/tb/ttp_tb_axi.svh new/tb/ttp_tb_axi.svh
+--- orig/tb/ttp_tb_axi.svh
++++ new/tb/ttp_tb_axi.svh
+@@ -5,8 +5,9 @@
+   localparam longint START_NEXT = -1;
+   localparam longint START_NOW = -2;
+ 
+-  // Stall bready and rready at random on the bench's own accesses
++  // Stall bready and rready at random on the bench's own accesses, or hold them low
+   bit axi_random_ready = 1'b0;
++  bit axi_hold_response = 1'b0;
+ 
+   // Last write and read handshake edges, for tests that place resets around them
+   longint last_write_edge = -1;
+@@ -14,6 +15,7 @@
+ 
+   // Drive the response ready for the coming axi_clk edge
+   function automatic logic response_ready();
++    if (axi_hold_response) return 1'b0;
+     if (!axi_random_ready) return 1'b1;
+     return random32() % 4 != 0;
+   endfunction
 diff -ruN orig/tb/ttp_tb_masks.svh new/tb/ttp_tb_masks.svh
 --- orig/tb/ttp_tb_masks.svh
 +++ new/tb/ttp_tb_masks.svh
@@ -189,7 +211,136 @@ diff -ruN orig/tb/ttp_tb_resets.svh new/tb/ttp_tb_resets.svh
      check_every_table_entry();
    endtask
  
-@@ -455,8 +457,9 @@
+@@ -377,6 +379,115 @@
+     end
+   endtask
+ 
++  // Core reset while a response waits for its ready and a further write is presented
++  // The waiting response belongs to an access that was answered before the reset, so it must go
++  // out exactly as it was presented. The further write is not offered until the reset has ended,
++  // and is then served normally.
++  localparam logic [31:0] HELD_THRESHOLD = 32'h0000_4B1E;
++  localparam logic [31:0] FURTHER_SHIFT_HID = 32'h0000_0013;
++
++  // Take the response while the reset holds, as its pin rises, and after the slave has left it
++  localparam int HELD_TAKE_POINTS = 3;
++  localparam int HELD_TAKE_CYCLES [HELD_TAKE_POINTS] = '{16, CORE_RESET_CYCLES + 2, CORE_RESET_CYCLES + 12};
++
++  task automatic core_reset_under_held_response(input bit held_read, input int take_cycles);
++    string kind;
++    bit presented;
++    logic [1:0] presented_response;
++    logic [31:0] presented_data;
++    logic [1:0] held_response;
++    logic [31:0] held_data;
++    bit held_completed;
++    longint taken_edge;
++    logic [1:0] further_response;
++    bit further_completed;
++    longint further_edge;
++
++    kind = held_read ? "read" : "write";
++    if (held_read) write_expect(ADDR_THRESHOLD, HELD_THRESHOLD);
++    held_data = 'x;
++    presented_data = 'x;
++    presented_response = 'x;
++    taken_edge = -1;
++    further_edge = -1;
++    further_completed = 1'b0;
++    axi_hold_response = 1'b1;
++    fork
++      begin
++        if (held_read) axi_read(ADDR_THRESHOLD, held_data, held_response, held_completed);
++        else axi_write(ADDR_THRESHOLD, HELD_THRESHOLD, 4'hF, held_response, held_completed);
++        taken_edge = next_edge;
++      end
++      begin
++        // Wait for the response with its ready held low
++        presented = 1'b0;
++        for (int waited = 0; waited < 64 && !presented; waited++) begin
++          @(tick);
++          presented = held_read ? s_axi_rvalid === 1'b1 : s_axi_bvalid === 1'b1;
++        end
++        presented_response = held_read ? s_axi_rresp : s_axi_bresp;
++        presented_data = s_axi_rdata;
++        if (!presented) begin
++          fail($sformatf("held %s: no response presented", kind));
++          axi_hold_response = 1'b0;
++        end else begin
++          // Present the further write, then start the reset, and take the response take_cycles
++          // after the reset pin falls
++          wait_cycles(4);
++          fork
++            begin
++              axi_write(ADDR_SHIFT_HID, FURTHER_SHIFT_HID, 4'hF, further_response, further_completed);
++              further_edge = last_write_edge;
++            end
++            begin
++              wait_cycles(4);
++              fork
++                apply_core_reset();
++                begin
++                  wait_cycles(take_cycles);
++                  axi_hold_response = 1'b0;
++                end
++              join
++            end
++          join
++        end
++      end
++    join
++
++    note($sformatf("held %s response presented as %b, taken at edge %0d as %b, further write taken at edge %0d, reset edges %0d to %0d",
++                   kind, presented_response, taken_edge, held_response, further_edge, core_reset_edge, core_release_edge));
++
++    // The held response goes out as presented before the reset
++    if (presented_response !== RESP_OKAY)
++      fail($sformatf("held %s: response presented as %b before the core reset, expected OKAY", kind, presented_response));
++    if (held_read && presented_data !== HELD_THRESHOLD)
++      fail($sformatf("held read: rdata %h presented before the core reset, expected %h", presented_data, HELD_THRESHOLD));
++    if (!held_completed) begin
++      fail($sformatf("held %s: response never taken", kind));
++    end else begin
++      if (held_response !== presented_response)
++        fail($sformatf("held %s taken %0d cycles after the core reset began: response %b, presented as %b",
++                       kind, take_cycles, held_response, presented_response));
++      if (held_read && held_data !== presented_data)
++        fail($sformatf("held read taken %0d cycles after the core reset began: rdata %h, presented as %h",
++                       take_cycles, held_data, presented_data));
++    end
++
++    // The further write waits for the end of the reset and is then served normally
++    if (!further_completed) begin
++      fail($sformatf("held %s: the further write was never answered", kind));
++    end else begin
++      if (further_response !== RESP_OKAY)
++        fail($sformatf("held %s: the further write was answered %b, expected OKAY", kind, further_response));
++      if (further_edge <= core_release_edge + 2)
++        fail($sformatf("held %s: the further write was taken at edge %0d, while the core reset lasted to edge %0d",
++                       kind, further_edge, core_release_edge + 2));
++    end
++    read_expect(ADDR_SHIFT_HID, FURTHER_SHIFT_HID);
++    read_expect(ADDR_THRESHOLD, 32'h0);
++    write_expect(ADDR_SHIFT_HID, 32'h0);
++  endtask
++
+   // Core reset run
+   task automatic run_core_reset();
+     int stop;
+@@ -437,6 +548,12 @@
+     read_expect(ADDR_ACCEPT_LATE, 32'h0);
+     write_expect(ADDR_ACCEPT_INCOMPLETE, 32'h0);
+ 
++    // A response waiting for its ready when a core reset begins, with a further write presented
++    for (int point = 0; point < HELD_TAKE_POINTS; point++) begin
++      core_reset_under_held_response(1'b0, HELD_TAKE_CYCLES[point]);
++      core_reset_under_held_response(1'b1, HELD_TAKE_CYCLES[point]);
++    end
++
+     // Every cycle of a crossing transfer, with bins streaming so that weight accesses wait for slots
+     write_spare_row(SPARE_BANK);
+     write_probe_entry(1'b1);
+@@ -455,8 +572,9 @@
      // Clear what the background bins left in the trigger path
      wait_cycles(64);
      apply_core_reset();
@@ -200,7 +351,7 @@ diff -ruN orig/tb/ttp_tb_resets.svh new/tb/ttp_tb_resets.svh
      note("replay after core reset");
      play_setup(1'b0);
      play_stimulus();
-@@ -479,6 +482,7 @@
+@@ -479,6 +597,7 @@
      // Every cycle of a crossing transfer, with bins streaming so that weight accesses wait for slots
      write_spare_row(SPARE_BANK);
      write_probe_entry(1'b0);
@@ -208,7 +359,7 @@ diff -ruN orig/tb/ttp_tb_resets.svh new/tb/ttp_tb_resets.svh
      background_hits = 1'b1;
      axi_random_ready = 1'b1;
      for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
-@@ -491,6 +495,8 @@
+@@ -491,6 +610,8 @@
      @(tick);
      drive_idle();
  
