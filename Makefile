@@ -59,7 +59,7 @@ gds_merge = $(KLAYOUT_PYTHON) scripts/gds_merge.py --lyt $(PLATFORM_DIR)/KLayout
 define level_rules
 $(1)_dir := $(BUILD)/$(1)
 $(1)_sdc := constraints/$(1)$(GRADE_TAG)_func.sdc
-$(1)_grade := $$(wildcard flow/$$($(1)_short)/grade_$(GRADE).tcl constraints/$(1)_$(GRADE)_scan_en.sdc $$(if $(GRADE_TAG),flow/$$($(1)_short)/pins_*.tcl))
+$(1)_grade := $$(wildcard flow/$$($(1)_short)/grade_$(GRADE).tcl constraints/$(1)_$(GRADE)_scan_en.sdc $$(if $$(wildcard flow/$$($(1)_short)/grade_$(GRADE).tcl),flow/$$($(1)_short)/pins_*.tcl))
 $(1)_layout := flow/libraries.tcl flow/dont_use.tcl flow/checks.tcl flow/$$($(1)_short)/settings.tcl $$($(1)_grade)
 $(1)_corner_layout := flow/corners.tcl flow/dont_use.tcl flow/checks.tcl flow/$$($(1)_short)/settings.tcl $$($(1)_grade)
 
