@@ -4,7 +4,7 @@
 TOP_DIR := $(BUILD)/ttp_top
 TOP_SDC := constraints/ttp_top$(GRADE_TAG)_func.sdc
 TOP_RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/filelist.f 2>/dev/null)
-TOP_GRADE := $(wildcard flow/top/grade_$(GRADE).tcl constraints/ttp_top_$(GRADE)_scan_en.sdc $(if $(GRADE_TAG),flow/top/pins_*.tcl))
+TOP_GRADE := $(wildcard flow/top/grade_$(GRADE).tcl constraints/ttp_top_$(GRADE)_scan_en.sdc $(if $(wildcard flow/top/grade_$(GRADE).tcl),flow/top/pins_*.tcl))
 TOP_LAYOUT := flow/libraries.tcl flow/checks.tcl flow/dont_use.tcl flow/top/settings.tcl flow/top/columns.tcl $(TOP_GRADE)
 TOP_THREADS := 6
 
