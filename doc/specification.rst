@@ -1555,8 +1555,8 @@ alone, and swaps cells between thresholds of the same footprint wherever setup k
 3 ps. A swap keeps the cell's place and pins, so nothing is routed after it. The clock network,
 the registers, the macros and the code gates keep their masters, a swap may take no scene's hold
 below zero, and released cells that change their threshold count in the leakage goal (Goals). In
-the build of record top-rebuild-1 it swaps no cell at 1.125 GHz, where setup on sign-off's wires
-is +4.4 ps, and one cell at 1.25 GHz, which takes it from -4.5 to +3.1 ps.
+the build of record top-rebuild-1 it swaps ten cells at 1.125 GHz and one at 1.25 GHz, and takes
+setup on sign-off's wires from +0.4 to +3.3 ps and from -4.5 to +3.1 ps.
 
 The router also moves wires of nets that it was not asked to route, clock trunks among them. A
 second routing mode (``MASK_ROUTE_MODE=held``) holds every clock wire as a fixed shape and keeps
@@ -1589,16 +1589,16 @@ its own:
      - The changed cones bring about 1,160 cells, the new flops and gates 197, the port, tap and
        clock buffers about 160, and repair adds up to about 1,200 buffers on long new nets.
    * - Leakage at TT, at most
-     - 1.8533 mW
+     - 1.8531 mW
      - 1.8660 mW
      - The released top's figure in the power check of its own sign-off configuration
-       (``ttp_top_leak`` and ``ttp_top_1250mhz_leak``: 1.8365 and 1.8480 mW, record
+       (``ttp_top_leak`` and ``ttp_top_1250mhz_leak``: 1.8361 and 1.8480 mW, record
        top-rebuild-1, rounded up to 0.1 uW) plus the
        added cells' own leakage, each cell at the worst state that the kit's TT Liberty gives it,
        and each released cell that the ECO's last step swapped to another threshold at its new
-       master's worst state, rounded up to 0.1 uW (``make GRADE=... mask-vt`` prints it: 16.8
-       and 18.0 uW for the cells of the build of record top-rebuild-1, of which 0.001 uW for the
-       one cell swapped at 1.25 GHz). Sign-off weighs each state by the workload's duty, so these cells
+       master's worst state, rounded up to 0.1 uW (``make GRADE=... mask-vt`` prints it: 17.0
+       and 18.0 uW for the cells of the build of record top-rebuild-1, of which 0.014 and
+       0.001 uW for ten and one swapped cells). Sign-off weighs each state by the workload's duty, so these cells
        cannot leak more than this bound, and only a change in the other released cells' leakage
        (another duty in the workload) can break the goal. The bound follows the added cells, so a
        change of the ECO that adds others sets the goal again from its build.

@@ -127,17 +127,17 @@ ttp_top_leak,synth_cells,27336
 ttp_top_leak,timed_endpoints,31151
 ttp_top_leak,wire_length_um,484845
 ttp_top_mask,bench_cycles_per_bin,16
-ttp_top_mask,cell_area_um2,6976.31
+ttp_top_mask,cell_area_um2,6986.88
 ttp_top_mask,core_area_um2,26140.6
 ttp_top_mask,die_area_um2,72919.2
 ttp_top_mask,excepted_endpoints,136
 ttp_top_mask,exceptions,14
-ttp_top_mask,hold_slack_ns,0.004687
+ttp_top_mask,hold_slack_ns,0.008529
 ttp_top_mask,max_delays_ns,2.445
 ttp_top_mask,multicycles,3
 ttp_top_mask,period_ns,0.889
-ttp_top_mask,power_mw,109.094
-ttp_top_mask,setup_slack_ns,0.004389
+ttp_top_mask,power_mw,108.957
+ttp_top_mask,setup_slack_ns,0.003295
 ttp_top_mask,synth_cells,28387
-ttp_top_mask,timed_endpoints,31937
-ttp_top_mask,wire_length_um,543887
+ttp_top_mask,timed_endpoints,31929
+ttp_top_mask,wire_length_um,543296

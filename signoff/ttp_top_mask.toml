@@ -78,12 +78,13 @@ except = ["mask_eco*", "u_feeder.g_mask_column*", "u_axi.req_region*4*"]
 reason = "the clock tree gains each column's mask gate, its buffers and the new leaf of the layer copies, with the new flops as sinks, and the AXI side's new region flop joins its siblings' leaf"
 
 # The ECO's own goals (specification, section "Layer mask ECO"): the cells it adds, and TT leakage at most the
-# starting top's (1.8365 mW, the power check of signoff/ttp_top_leak.toml on its build, record top-rebuild-1) plus the added
-# cells' own at their worst state in the kit's TT Liberty (16.8 uW, no released cell swapped, as make mask-vt prints it for this grade)
+# starting top's (1.8361 mW, the power check of signoff/ttp_top_leak.toml on its build, record top-rebuild-1) plus the added
+# cells' own at their worst state in the kit's TT Liberty (17.0 uW with the ten released cells that the last step swapped, as
+# make mask-vt prints it for this grade)
 [[goal]]
 figure = "cells_added"
 max = 3000
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.8533
+max = 1.8531

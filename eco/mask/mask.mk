@@ -346,7 +346,7 @@ mask-compare: $(MASK_VIEWS)/ttp_top_func.sdc $(TOP_ECO_VIEWS)/ttp_top_func.sdc $
 # and the bound of the sign-off configuration's leakage goal: the sign-off figure of the top that the ECO starts
 # from (its leakage ECO's configuration, power check alone, record top-rebuild-1), rounded up to 0.1 uW, plus the
 # added cells' own leakage at their worst state in the kit's TT Liberty
-MASK_RELEASED_LEAKAGE_MW_1125mhz := 1.8365
+MASK_RELEASED_LEAKAGE_MW_1125mhz := 1.8361
 MASK_RELEASED_LEAKAGE_MW_1250mhz := 1.8480
 MASK_TT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ,\
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))))
