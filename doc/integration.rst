@@ -25,7 +25,8 @@ run of that record in ``runs/``. The section "The 1.25 GHz grade" gives what dif
 grade and where its figures come from. The leakage ECO changes only cell masters in place and keeps
 the pins, the clock tree, the port registers and the port buffers, so the outline, pins, clocks and
 port budgets equal those of the closed levels (their LEF views and scan chain lists are identical in
-that build).
+that build). Releases 1.2 and 1.3 change only the top, as the sections of those names near the end
+give.
 
 
 Outline and pins
@@ -836,8 +837,8 @@ Release 1.2: layer masks
 
 Release 1.2 adds the layer masks ``LAYER_MASK0`` to ``LAYER_MASK7`` (Gila-TTP interface, Register
 map) to the top of each grade as a functional ECO. The tiles, their views, the outline, the pins,
-the port budgets and the place of every released cell stay as in release 1.1, so the tile views
-and the top's LEF view are unchanged for you. What changes at the top:
+the port budgets and the place of every cell of the top before the ECO stay as in release 1.1, so
+the tile views and the top's LEF view are unchanged for you. What changes at the top:
 
 .. list-table::
    :header-rows: 1
@@ -859,6 +860,41 @@ and the top's LEF view are unchanged for you. What changes at the top:
        flag), 6,975 at the top
    * - Leakage at TT
      - the new cells add about 7 uW (1.125 GHz) and 9 uW (1.25 GHz) to the top
+
+Release 1.3: AXI offers and scan enable
+=======================================
+
+Release 1.3 lays out each grade's top again from RTL in which the AXI slave carries out no offer
+whose valids a master reset dropped (Gila-TTP interface, Requests that meet), and the 1.125 GHz
+grade's layout times ``scan_en`` over three ``core_clk`` cycles (section Scan enable). The leakage
+ECO and the layer mask ECO then run on the new top as in release 1.2. The tiles and their views,
+the outline, every pin and the port budgets stay as in release 1.1: the top's LEF views of both
+grades equal release 1.2's line for line (record: tops laid out again from the mended RTL). What
+changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.3
+   * - AXI slave
+     - An offer of ``s_axi_awready``, ``s_axi_wready`` or ``s_axi_arready`` that meets low valids at
+       the edge where it would complete is no transfer. Before, a master reset during such an
+       offer could still land a write or answer a read that the master had dropped.
+   * - Hand-off views of the top
+     - the same files, with timing models of the new layout
+   * - Scan chains
+     - 64 chains on the same ports. The top's chains are stitched by location after the new
+       placement, so the flops in each chain, their order, and which of chains 48 to 62 take each
+       band column's mask flops differ from release 1.2's. Generate the test patterns from the new
+       ``views/scan_chains.txt``.
+   * - ``scan_en`` at 1.125 GHz
+     - timed over three ``core_clk`` cycles to every SE pin and tile ``scan_en`` pin, where it was
+       untimed. The requirement on your test controller under Scan enable is unchanged.
+   * - Leakage at TT
+     - 1.8508 mW (1.125 GHz) and 1.8630 mW (1.25 GHz) for the top with its tiles and memories in
+       sign-off's power check
 
 Open items
 ==========

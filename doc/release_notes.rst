@@ -5,7 +5,9 @@ Gila-TTP release notes
 Gila-TTP is released as one hard block in two speed grades of the same RTL, closed at 1.125 GHz
 and at 1.25 GHz at the slow corner and then brought to the product's Vt mix by a leakage ECO on
 each level. Release 1.0 is the 1.125 GHz grade. Release 1.1 holds both grades, and its 1.125 GHz
-grade is release 1.0's partition rebuilt bit for bit. A release counts as signed off only where
+grade is release 1.0's partition rebuilt bit for bit. Release 1.2 adds the layer masks to the top
+by a functional ECO, and release 1.3 lays the top out again from the mended AXI slave before that
+ECO. A release counts as signed off only where
 ``signoff`` gave ``SIGNOFF PASS`` for every configuration it names and the project's own scripts
 passed.
 
@@ -30,8 +32,38 @@ eco-correlation-1   Leakage ECO margins against sign-off at 800 ps              
 leakage-trace-1     Leakage of the project's report against sign-off's power check    the build of 183caa5
 mutant-91           Mutant 91 of the top                                              7ac28b4
 mask-eco-5          Layer mask ECO of both grades, release run (release 1.2)          3ae5d8a
+top-rebuild-1       Tops laid out again from the mended RTL, release runs (release    1.125 GHz fc3e48d,
+                    1.3)                                                              1.25 GHz 9596ea2
 ==================  ================================================================  ====================
 
+
+Release 1.3
+===========
+
+Release 1.3 lays out both grades' tops again from RTL in which the AXI slave carries out no offer
+whose valids a master reset dropped, with the 1.125 GHz grade's ``scan_en`` timed over three
+``core_clk`` cycles (Gila-TTP specification, Scan enable), and then runs the leakage ECO and the
+layer mask ECO on them as in release 1.2. The tiles, the outline, the pins and the port budgets are
+those of release 1.1, and both grades take their top pins from release 1.0's table. In the runs of
+record top-rebuild-1:
+
+- the 1.25 GHz grade is signed off as ``ttp_tile_1250mhz_leak`` and ``ttp_top_1250mhz_mask``, both
+  with the release bars and their records compared, from a clean clone of commit 9596ea2, whose
+  layouts the later commits leave unchanged
+- the 1.125 GHz tile is signed off as ``ttp_tile_leak`` from a clean clone of commit fc3e48d, and
+  the top ``ttp_top_mask`` passed 30 checks and failed equivalence, where sign-off's solver left
+  ``product[7][8]`` undecided; that item stays a 'tool:' row of ``signoff/pending``, and ``make
+  mask-equiv`` stands in
+
+The project's ``scan_en`` check passed at both grades (1.125 GHz +1,243.3 ps of setup and
++103.7 ps of hold). The own checks of the clock arrival at the hit input registers and of the
+slack of untouched endpoints fail at both grades, and the own clock check fails at 1.25 GHz on
+three memory clock buffers (67.7 ps of slew against 60 ps); each has a row in
+``signoff/pending``.
+
+Releases 1.1 and 1.2 are rebuilt from their own commits (37b19a0 and 3ae5d8a), because the top
+now comes from the mended RTL. The layer mask ECO's scripts and patches all serve the new top, and
+none fell out of use.
 
 Release 1.2
 ===========
@@ -74,12 +106,12 @@ tile and the top rebuilt with release 1.0's pins, gave ``SIGNOFF PASS`` in runs 
 RTL freeze
 ----------
 
-The RTL is frozen at commit f6b4a21, the last commit that changed ``rtl/``. No path report of the
+Releases 1.0 to 1.2 come from the RTL frozen at commit f6b4a21. No path report of the
 1.25 GHz grade needed an RTL change, because the grade's settings closed every group. A later RTL
 change needs a reason from a report, a review finding or a failing test, and must be signed off
 again at both grades. Commit db90caa is such a change: the AXI slave's offer now completes only
-while the valids are high, for which ``make sim-axi-dropped`` failed before the mend. Its layouts
-and sign-off are open.
+while the valids are high, for which ``make sim-axi-dropped`` failed before the mend. Release 1.3
+holds its layouts and sign-off (record top-rebuild-1).
 
 Rebuilding and judging release 1.1
 ----------------------------------

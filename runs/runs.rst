@@ -51,6 +51,8 @@ mask-eco-4         top      mask ECO    +5.5       0          +4.4       0      
 mask-eco-4         top-g2   mask ECO    +5.2       0          +3.0       0         0      6,947.9       d35b985
 mask-eco-5         top      mask ECO    +3.7       0          +3.1       0         0      6,821.6       3ae5d8a
 mask-eco-5         top-g2   release     +3.3       0          +5.6       0         0      6,951.1       3ae5d8a
+top-rebuild-1      top      release     +3.3       0          +8.5       0         0      6,986.9       fc3e48d
+top-rebuild-1      top-g2   release     +2.8       0          +3.8       0         0      6,935.7       9596ea2
 =================  =======  ==========  =========  =========  =========  ========  =====  ============  =====================
 
 
@@ -71,7 +73,9 @@ network's wires, tried against the clock arrival limit of review item M2, ``mask
 sign-off of both grades' working build, and ``mask-eco-4`` the synthesis as the released top built
 its operators, the threshold swap step and the clean ``make signoff`` of commit d35b985, and
 ``mask-eco-5`` the layer copies' leaf among the copies and the clean release run of commit
-3ae5d8a.
+3ae5d8a. ``top-rebuild-1`` lays both tops out again from the mended AXI slave, with release 1.0's
+pins at both grades, and gives the release runs of commits 9596ea2 (1.25 GHz) and fc3e48d
+(1.125 GHz).
 
 Pictures
 --------
@@ -90,13 +94,13 @@ cells filled by kind with a legend that counts them. ``ttp_top_routed.png`` and
 tile-final``.
 
 ``ttp_top_routed_small.png``, the README's picture, is the 800-pixel copy of the routed top of
-release 1.1's 1.125 GHz grade after the leakage ECO
-(``build/eco_flow/ttp_top/final/routed_small.png``, drawn with ``routed.png`` by ``make eco-top``)
-from the build of the clean run in ``signoff-6`` (commit 37b19a0). ``ttp_top_1250mhz_routed.png``
-is the same picture of the 1.25 GHz grade from that run (``make GRADE=1250mhz eco-top``),
-identical to its copy in that build.
+release 1.3's 1.125 GHz grade after both ECOs (``build/mask_flow/ttp_top/final/routed_small.png``,
+drawn with ``routed.png`` by ``make mask``) from the build of the release run of commit fc3e48d
+(record ``top-rebuild-1``). ``ttp_top_1250mhz_routed.png`` is the same picture of the 1.25 GHz
+grade from the release run of commit 9596ea2 (``make GRADE=1250mhz mask``), identical to its copy
+in that build.
 
 ``ttp_top_mask_column.png`` is band column 3 of the 1.125 GHz top after the layer mask ECO
 (``build/mask_flow/ttp_top/final/column.png``, drawn by ``make mask`` with
-``flow/top/picture_column.tcl``) from the build of record ``mask-eco-3``; the feeder registers
-include the column's 48 new flops.
+``flow/top/picture_column.tcl``) from the build of the release run of commit fc3e48d; the feeder
+registers include the column's 48 new flops.

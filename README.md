@@ -9,44 +9,41 @@ of one hardened sector tile (`ttp_tile`) around a top level (`ttp_top`) with 14 
 two speed grades from the same RTL: 1.125 GHz and 1.25 GHz at the slow corner, with the same
 function, outline, pins and scan structure.
 
-![Routed top level of release 1.1](runs/ttp_top_routed_small.png)
+![Routed top level of release 1.3](runs/ttp_top_routed_small.png)
 
-The routed top of release 1.1 (1.125 GHz grade, after the leakage ECO), as `make eco-top` draws it
-with M8 and M9 hidden, from the build of the release run at commit 37b19a0. Tiles 7 to 4 form the north row and
-0 to 3 the south row, and the band between them holds the top logic, the twelve history memories
-and the two weight memories. The 1.25 GHz grade's routed top is
+The routed top of release 1.3 (1.125 GHz grade, after the leakage ECO and the layer mask ECO), as
+`make mask` draws it with M8 and M9 hidden, from the build of the release run at commit fc3e48d.
+Tiles 7 to 4 form the north row and 0 to 3 the south row, and the band between them holds the top
+logic, the twelve history memories and the two weight memories. The 1.25 GHz grade's routed top,
+from the release run at commit 9596ea2, is
 [runs/ttp_top_1250mhz_routed.png](runs/ttp_top_1250mhz_routed.png).
 
 ## Status
 
-**Release 1.2 (layer masks): the 1.25 GHz grade is signed off, the 1.125 GHz top is open on one
-sign-off item.** `LAYER_MASK0` to `LAYER_MASK7` are specified (specification, section "Layer
-masks"; interface, Register map), the RTL, bench and model changes are patches in `eco/mask/` that
-`make mask-sources` applies to copies, and `make GRADE=... mask` adds the change to each grade's
-released top as a functional ECO (specification, section "Layer mask ECO"). At commit
-3ae5d8a, rtl/, tb/ and model/ are as released, and `signoff lock` passes. In one clean `make
-signoff SIGNOFF_FLAGS=--release` of that commit, `ttp_tile_leak`, `ttp_tile_1250mhz_leak` and
-`ttp_top_1250mhz_mask` gave `SIGNOFF PASS` with the release bars and their records compared. `ttp_top_mask` passed 30 checks
-and failed equivalence on two undecided product registers, a `tool:` row of `signoff/pending`.
-Section [Release 1.2](#release-12) gives the run and what is open.
+**Release 1.3 (AXI offers, 1.125 GHz scan enable): the 1.25 GHz grade is signed off, the
+1.125 GHz top is open on one sign-off item.** The AXI slave no longer carries out an offer whose
+valids a master reset dropped (commit db90caa; `make sim-axi-dropped` failed on the earlier RTL
+and passes now), and the 1.125 GHz top times `scan_en` over three `core_clk` cycles instead of
+leaving its setup untimed (commit 221d8e6; specification, section Scan enable). Both grades' tops
+were laid out again from that RTL, with release 1.0's pins, and given the leakage ECO and the layer
+mask ECO (`eco/mask/`, whose patches make the layer masks of release 1.2). The tiles are release
+1.1's. `signoff lock` passes. Section [Release 1.3](#release-13) gives the runs and what is open.
 
-**Since that run, two changes wait for new layouts of both grades' tops.** The AXI slave no longer
-carries out an offer whose valids a master reset dropped (commit db90caa, the top's RTL; the bench
-`make sim-axi-dropped` failed on the released RTL and passes now), and the 1.125 GHz top times
-`scan_en` by a stated relation of three `core_clk` cycles instead of leaving its setup untimed
-(commit 221d8e6; specification, section Scan enable). No layout or sign-off of these commits has
-been recorded; the figures below are those of their runs' commits.
+**Release 1.2 (layer masks)** was judged in one clean `make signoff SIGNOFF_FLAGS=--release` of
+commit 3ae5d8a (record [mask-eco-5](runs/mask-eco-5.rst)): `SIGNOFF PASS` for both tiles and
+`ttp_top_1250mhz_mask`, and `ttp_top_mask` failed equivalence on two undecided product registers,
+the same `tool:` row. Its layouts are rebuilt from that commit.
 
 **Release 1.1: both speed grades are signed off after their leakage ECOs.** One `make signoff`
 from a clean checkout of commit 37b19a0 rebuilt both grades from the RTL, ran the leakage ECO of
 each level, wrote the views and gave `SIGNOFF PASS` for `ttp_tile_leak` and `ttp_top_leak`
 (1.125 GHz, record compared) and `ttp_tile_1250mhz_leak` and `ttp_top_1250mhz_leak` (1.25 GHz).
 Every own script, planted fault and simulation of both grades passed, and `signoff run --release`
-passed on the 1.25 GHz configurations of commit 6824ff2. `signoff/pending` is empty. The RTL is
-unchanged since release 1.0 (frozen at commit f6b4a21), so the 1.125 GHz grade is release 1.0's
-partition, rebuilt bit for bit.
+passed on the 1.25 GHz configurations of commit 6824ff2. Releases 1.0 to 1.2 come from the RTL of
+commit f6b4a21, so release 1.1's 1.125 GHz grade is release 1.0's partition, rebuilt bit for bit
+from its commit.
 
-The figures below come from that run at commit 37b19a0 ([signoff-6](runs/signoff-6.rst)) unless
+The figures below are release 1.1's and come from that run at commit 37b19a0 ([signoff-6](runs/signoff-6.rst)) unless
 the last column names another record of the [run table](runs/runs.rst). The full table, the Vt
 mix, the release history and how to rebuild each release are in the
 [release notes](doc/release_notes.rst).
@@ -73,25 +70,31 @@ each grade in that run and printed `latency: PASS, 8 cycles from the hit input r
 gated sums of all eight tiles` for both, the 8 cycles of the specification's pipeline. The
 1.125 GHz figures equal release 1.0's ([signoff-4](runs/signoff-4.rst), commit 183caa5).
 
-## Release 1.2
+## Release 1.3
 
-One `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 3ae5d8a rebuilt both
-grades with both ECOs and ran each configuration with the release bars, comparing its figures
-with `runs/signoff.csv` (record [mask-eco-5](runs/mask-eco-5.rst)):
+Each grade was judged by `make signoff` with the release bars, each configuration comparing its
+figures with `runs/signoff.csv` (record [top-rebuild-1](runs/top-rebuild-1.rst)). The 1.25 GHz
+grade ran from a clean clone of commit 9596ea2; the later commits leave its layouts unchanged
+(a rebuild at commit 2c2f06a gave identical final DEFs). The 1.125 GHz grade ran from a clean
+clone of commit fc3e48d, after its top took release 1.0's pin table:
 
 | Configuration | Verdict | Setup / hold | Cells added, TT leakage (goal) |
 |---|---|---|---|
 | `ttp_tile_leak` | `SIGNOFF PASS`, 29 passed | as release 1.1 | |
-| `ttp_top_mask` (1.125 GHz) | `SIGNOFF FAIL`, 30 passed; equiv: 2 product registers undecided (pending, 'tool:') | +3.71 / +3.10 ps | 2,302, 1.8470 mW (1.8492) |
+| `ttp_top_mask` (1.125 GHz) | `SIGNOFF FAIL`, 30 passed; equiv: `product[7][8]` undecided (pending, 'tool:') | +3.30 / +8.53 ps | 2,327, 1.8508 mW (1.8531) |
 | `ttp_tile_1250mhz_leak` | `SIGNOFF PASS`, 29 passed | as release 1.1 | |
-| `ttp_top_1250mhz_mask` | `SIGNOFF PASS`, 31 passed | +3.32 / +5.47 ps | 2,654, 1.8666 mW (1.8694) |
+| `ttp_top_1250mhz_mask` | `SIGNOFF PASS`, 31 passed | +2.79 / +3.79 ps | 2,650, 1.8630 mW (1.8660) |
 
-For the 1.125 GHz top's equivalence, `make mask-equiv` stands in: it proves the final netlist
-equal to the resynthesized top at every port, and passed at both grades in that run. Both
-grades' flat timing, Vt mix and leakage bound, clock figures, scan flush, four-state reset and
-latency simulations passed (8 cycles in every tile), as did every planted fault. The clock
-arrival and untouched-slack checks failed at both grades (Open items). `runs/signoff.csv` holds
-the figures of that run's build.
+The `scan_en` tree meets its relation in the project's check (`make checks-scan-enable`, flat top,
+setup at SS and hold at FF): +1,243.3 ps of setup and +103.7 ps of hold at 1.125 GHz against three cycles, and
++1,708.3 / +108.2 ps at 1.25 GHz against four, in the same runs. For the 1.125 GHz top's
+equivalence, `make mask-equiv` stands in: it proves the final netlist equal to the resynthesized
+top at every port, and passed at both grades in those runs. Both grades' flat timing (1.125 GHz +2.9 / +8.5 ps, 1.25 GHz +3.1 / +4.6 ps), Vt mix and
+leakage bound, layout figures, scan flush, four-state reset, latency (8 cycles in every tile)
+and dropped-offer simulations passed, as did every planted fault. The clock arrival and
+untouched-slack checks failed at both grades, and the own clock check failed at 1.25 GHz on three
+memory clock buffers (Open items). The top's LEF views equal release 1.2's at both
+grades. `runs/signoff.csv` holds the figures of those builds.
 
 ## Building and signing off
 
@@ -104,17 +107,18 @@ folder.
 
     make test                       # the CI checks, which .ci/run calls (751 s for commit ef18dca in a clean clone with an empty HOME)
     make signoff                    # both grades: build, both ECOs, views, sign-off of the final levels, own checks
-    make signoff-release-1-1        # release 1.1's configurations (tile and top after the leakage ECO) of both grades
+    make signoff-release-1-1        # release 1.1's configurations (tile and top after the leakage ECO) on this checkout's top
     make GRADE=1250mhz mask         # the layer mask ECO of one grade's top, then mask-views, mask-checks
     make GRADE=1250mhz TARGET       # any target for the 1.25 GHz grade, under build/1250mhz/
     signoff run signoff/ttp_top_mask.toml --release
     signoff run signoff/ttp_top_1250mhz_mask.toml --release
+    make signoff GRADES=1250mhz GRADE=1250mhz SIGNOFF_FLAGS=--release   # one grade alone
 
 `make signoff` compares both grades with their records, and the release runs need its build.
 `make views` writes the hand-off views of both levels, which the Gila-TTP integration notes list
 in section Hand-off views. Release 1.0 is rebuilt by `make signoff` in a clean checkout of its
-commit e53fc10 (the Gila-TTP release notes, section Release 1.0), and the release notes also hold
-the table of every make target.
+commit e53fc10, releases 1.1 and 1.2 in one of 37b19a0 and 3ae5d8a (the Gila-TTP release notes),
+and the release notes also hold the table of every make target.
 
 ## Layout of the repository
 
@@ -133,25 +137,31 @@ the table of every make target.
 
 ## Open items
 
-Release 1.2, layer masks (records [mask-eco-1](runs/mask-eco-1.rst) to
-[mask-eco-5](runs/mask-eco-5.rst)). Each item has a row in `signoff/pending` with its best
-figure; the rows of the own checks (`mask-own:*`) name no sign-off configuration and were added
-after the release run:
+Releases 1.2 and 1.3, the layer mask ECO on the top (records [mask-eco-1](runs/mask-eco-1.rst)
+to [mask-eco-5](runs/mask-eco-5.rst) and [top-rebuild-1](runs/top-rebuild-1.rst)). Each item has
+a row in `signoff/pending` with its figure; the rows of the own checks (`mask-own:*`) name no
+sign-off configuration:
 
-- `ttp_top_mask` equivalence: sign-off leaves `product[7][8]` and `product[8][8]` of the
-  perceptron undecided at its solver's fixed effort (`signoff/pending`, 'tool:' row), so the
-  1.125 GHz top is not signed off and its `--release` run fails; `make mask-equiv` stands in.
-- The clock reaches the hit input registers later than in the released top, by +7.2 ps
-  (1.125 GHz) and +17.0 ps (1.25 GHz) at SS in the run of 3ae5d8a, against the review's limit of
-  0.5 ps (review item M2). New and moved wires beside the clock trunk add to its load, and at
-  1.125 GHz the layer copies' leaf wire hangs on a net that also feeds hit input registers' leaves.
-- Endpoints that share no net with the change lose up to 23.5 ps (1.125 GHz) and 28.1 ps
-  (1.25 GHz) of setup at SS, more than the record's tolerance of 2 % of the period; at 1.25 GHz
-  they lose 16.0 ps at FF, which the check also fails.
+- `ttp_top_mask` equivalence: sign-off leaves `product[7][8]` of the perceptron undecided at its
+  solver's fixed effort (`signoff/pending`, 'tool:' row), so the 1.125 GHz top is not signed off
+  and its `--release` run fails; `make mask-equiv` stands in.
+- The clock reaches the hit input registers later than before the ECO, by +9.3 ps (1.125 GHz)
+  and +15.2 ps (1.25 GHz) at SS in the release runs, against the review's limit of 0.5 ps (review
+  item M2). New and moved wires beside the clock trunk add to its load, and where a column has no
+  register tree net free of hit input registers the layer copies' leaf wire hangs on one that
+  also feeds their leaves.
+- Endpoints that share no net with the change lose up to 27.4 ps (1.125 GHz) and 28.7 ps
+  (1.25 GHz) of setup at SS, more than the record's tolerance of 2 % of the period.
+- At 1.25 GHz the own clock check reads 67.7 ps of slew at TT at the inputs of three memory clock
+  buffers, against 60 ps: column 0's layer-copy leaf wire hangs on the net that feeds them.
+  Sign-off's clocks check, on the register clock pins, passed (35.7 ps at most).
 - Released registers that the new logic reads carry a buffer's load.
-- The AXI offer mend and the 1.125 GHz `scan_en` relation (Status) are not yet laid out or signed
-  off at either grade. On the mended RTL the patched design's bench leaves a new mutant alive
-  (109, `OFFER_WRITE`'s case match in `u_axi.response_error`), which needs a better test.
+- Mutant 94 of the control draw survives: it changes `s_axi_rdata` only while `s_axi_rvalid` is 0
+  (reasoned in record top-rebuild-1, not proved), like mutants 7 and 95.
+- The 1.125 GHz `scan_en` relation of three cycles, like the 1.25 GHz one, rests on a requirement
+  on the chip's test controller, with no proof or testbench assertion.
+- No own check compares the top's pins with release 1.0's table; the LEF views were compared by
+  hand for this release.
 
 Release 1.1:
 
@@ -163,8 +173,7 @@ Gila-TTP release notes, section Open items, give them in full with the others.
 - Fast-corner hold at the top is thin, +3.5 ps and +7.8 ps, on input ports. The gap between the
   project's timing and sign-off there is traced in [timing-gaps-1](runs/timing-gaps-1.rst).
 - After the ECO, setup sits near the ECO's margins (about 10 ps) in both grades.
-- The 1.25 GHz grade's `scan_en` multicycle rests on a requirement on the chip's test controller,
-  with no proof or assertion, and its scan chains need their own test patterns.
+- Each grade's scan chains need their own test patterns.
 - The memories have typical-only models and no layout, and are counted twice in power and IR drop.
 - DRC runs on sampled windows, and 127 of the top's 22,263 RTL compare points rest on random
   cycles rather than a proof.
