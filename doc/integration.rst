@@ -323,9 +323,14 @@ Resets
 ======
 
 ``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each is synchronized
-in its domain by three flops in series, so assertion and release both take effect three edges
-after the pin, and the logic behind it is reset synchronously. The minimum lengths are counted in
-clock cycles, so both clocks must run while a reset is asserted.
+in its domain by three flops in series, and the logic behind it is reset synchronously. An AXI
+reset takes effect three ``axi_clk`` edges after the pin, for assertion and release alike. The
+top's core logic takes the synchronized core reset through one more register, so a core reset
+reaches it four edges after the pin. With the pin first sampled low at edge P, that logic is reset
+from edge P+4. With the pin first sampled high at edge R, the first hit, hodoscope and accept inputs
+that it takes are those sampled at R+4, and the AXI side offers its ready signals again from its
+first edge at or after R+4. The minimum lengths are counted in clock cycles, so both clocks must
+run while a reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -350,12 +355,12 @@ clock cycles, so both clocks must run while a reset is asserted.
        passed to the classifier is completed and its result discarded.
      - the core domain, so the trigger keeps running with its configuration
 
-While the synchronized core reset is asserted, the AXI slave holds ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` low. An access that it took before the core reset began and
-had not yet answered is answered once with SLVERR and is not replayed. After a core reset
-``CTRL.run`` is 0, so no decision comes out until you set it again. The two resets may be asserted
-together, each for at least its minimum, and may end in either order. The minimum lengths are
-derived in the Gila-TTP specification, Resets.
+While the top's core logic is in reset, the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` low. An access that it took before the core reset began and had not yet answered
+is answered once with SLVERR and is not replayed. After a core reset ``CTRL.run`` is 0, so no
+decision comes out until you set it again. The two resets may be asserted together, each for at
+least its minimum, and may end in either order. The minimum lengths are derived in the Gila-TTP
+specification, Resets.
 
 
 Scan and test

@@ -275,9 +275,10 @@ Decision
 The decision for bin *b* appears with ``dec_valid`` = 1 for one cycle, with ``dec_trigger``,
 ``dec_score`` and ``dec_bin`` = *b*, set at edge 31 of bin *b*, which is 31 edges after layer 15
 was sampled at the hit pins and 22 edges after the bin loads the INT8 register. The latency is
-fixed for every bin closed by rule a. For a bin closed by rule b, the decision is set 30 edges
-after the edge that samples the layer that does not follow, provided the classifier is free.
-Decisions come in the order in which bins close.
+fixed for every bin closed by rule a that finds the classifier queue empty, as every bin does with
+normal framing. For a bin closed by rule b, the decision is set 30 edges after the edge that
+samples the layer that does not follow, provided the classifier is free. Decisions come in the
+order in which bins close.
 
 ``dec_*`` are 0 in every cycle without a decision. No decision is made for a bin whose close marker
 carried ``run`` = 0, for a bin that found the classifier queue full (counted in
@@ -304,10 +305,16 @@ counter that counts the dropped accept.
      - ``ACCEPT_BUSY``
    * - Bins b-7 to b each have a slot whose tag equals the bin, whose written flag is set, and
        whose close marker has been sent. The marker of a bin closed by rule a is sent in cycle 1,
-       so an accept sampled at cycle 0, together with layer 15, is incomplete.
+       so an accept sampled at cycle 0, together with layer 15, is incomplete. An accept sampled
+       at the edge that sends the close marker (cycle 1 for rule a, the close time for rule b)
+       finds the bin complete.
      - ``ACCEPT_INCOMPLETE``
    * - The age, *t* less the close time of bin *b*, is at most 64 edges.
      - ``ACCEPT_LATE``
+
+The checks read the slot tags as they stand before edge *t* + 1. An accept sampled at the same edge
+as the first layer of a bin that retags a slot of its window therefore still finds the old bin in
+that slot. When the accept is taken, that slot's rows are sent as zeros with the overrun bit.
 
 A taken accept counts in ``ACCEPT_TAKEN``, and its header beat is valid from edge *t* + 4. An
 accept that arrives during a readout is dropped and counted in ``ACCEPT_BUSY``, and the running
@@ -343,7 +350,8 @@ only. Bits not listed are 0.
      - overrun: a row of this packet was read after its slot was reused
    * -
      - [24:17]
-     - bit *i* set when bin b-7+i lacks any layer in its received-layer mask
+     - bit *i* set when bin b-7+i lacks any layer in its received-layer mask. The bits are taken
+       when the accept is checked, at edge *t* + 1.
 
 Data beat *k* (0 to 2) of a layer carries bits [128k+127:128k] of the 384-bit layer
 {octant 7, ..., octant 0}, with octant *o* at bits [48o+47:48o]:
@@ -373,9 +381,11 @@ and means nothing while ``rd_valid`` is 0, so it is unknown after power-up until
 fall for one cycle where a row read meets a history write, because writes have priority. With
 framing errors the writer can use consecutive cycles and the gaps can be longer.
 
-A core reset during a packet ends it at once, without a trailer. The next packet's header then
-carries sequence number 1, by which you can tell that the previous packet was cut. An AXI reset
-has no effect on the readout.
+A core reset during a packet ends it without a trailer. With ``core_rst_n`` first sampled low at
+edge *P*, the readout runs on through edge *P* + 3, so a beat that is valid after that edge can
+still be transferred at edge *P* + 4, and ``rd_valid`` is 0 from edge *P* + 4. The next packet's
+header then carries sequence number 1, by which you can tell that the previous packet was cut. An
+AXI reset has no effect on the readout.
 
 Receiver budget
 ---------------
@@ -405,13 +415,16 @@ With normal framing and an accept at the age limit:
    * - Slack for delays of the last row read
      - 498 - 445 = 53
 
-Each cycle of ``rd_ready`` low delays the later row reads by one cycle. A row read that meets a
-history write waits one cycle, which can happen once at the start of the packet and once after each
-stretch of ``rd_ready`` low. The receiver therefore may hold ``rd_ready`` low for **at most 26
-cycles in all during one packet**, in any pattern, or for up to 51 cycles in a single stretch.
-Within this budget no packet overruns. Each cycle by which the accept is younger than 64 adds one
-cycle to the budget. A packet during which ``rd_ready`` is low for 54 cycles or more in all, after
-an accept at the age limit, always overruns.
+Each cycle of ``rd_ready`` low between the edge at which the header becomes valid and the last row
+read delays the later row reads by at most one cycle. The readout reads the first rows ahead while
+the header waits, so the first cycles of ``rd_ready`` low delay no row read, and after the last row
+read no read is left to delay. A row read that meets a history write waits one cycle, which can
+happen once at the start of the packet and once after each stretch of ``rd_ready`` low. The
+receiver therefore may hold ``rd_ready`` low for **at most 26 cycles in all during one packet**, in
+any pattern, or for up to 51 cycles in a single stretch. Within this budget no packet overruns.
+Each cycle by which the accept is younger than 64 adds one cycle to the budget. A packet during
+which ``rd_ready`` is low for 55 cycles or more in all, between the edge at which its header
+becomes valid and its last row read, after an accept at the age limit, always overruns.
 
 
 Configuration registers
@@ -467,7 +480,7 @@ Register map
    * - 0x0014
      - ``INFO``
      - RO
-     - [2:0] ``LAYER_GROUPS``, reads 6
+     - [2:0], reads ``LAYER_GROUPS`` (6 as delivered)
    * - 0x0100
      - ``FRAMING_ERRORS``
      - RW, a write clears
@@ -523,6 +536,32 @@ reset or any write clears a counter, whatever the data and strobes. A table addr
 ``LAYER_GROUPS`` or more, and every unmapped address, are answered with SLVERR. Such a write
 changes nothing and such a read returns 0. All registers and counters are 0 after a core reset.
 
+A read returns the count as it stood before its apply edge A+1. Each counter counts its event at
+the edge given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Counter
+     - Counts at
+   * - ``FRAMING_ERRORS``
+     - the third edge after the edge that samples the layer that does not follow at the hit pins
+   * - ``HODO_DROPPED``
+     - the third edge after the edge that samples the word
+   * - ``ACCEPT_TAKEN``
+     - the third edge after the edge *t* that samples the accept
+   * - ``ACCEPT_BUSY``, ``ACCEPT_INCOMPLETE``, ``ACCEPT_LATE``
+     - the fourth edge after the edge *t* that samples the accept
+   * - ``HODO_MISSING``
+     - the third edge after the edge that loads the bin into the collection register
+   * - ``CLASS_DROPPED``
+     - the second edge after the edge at which the bin reaches the classifier queue
+   * - ``READOUT_OVERRUNS``
+     - the edge that transfers the packet's trailer, when ``rd_ready`` is held at 1 during the
+       packet. Where ``rd_ready`` low leaves beats waiting ahead of the trailer, the count comes
+       earlier, possibly before the trailer is valid, but never after the edge that transfers it.
+
 The layer masks are mapped from release 1.2. In releases 1.0 and 1.1, 0x0200 to 0x021C are
 unmapped and answered with SLVERR. In every release 0x0220 to 0x02FC are unmapped. ``wstrb[0]``
 writes bits [7:0] of a mask and ``wstrb[1]`` bits [15:8], and bits [31:16] read 0.
@@ -542,9 +581,11 @@ Timing of writes
 
 Let A be the ``axi_clk`` edge at which the AXI side takes the transfer and loads the request
 register. The core applies the access at edge A+1, and ``s_axi_bvalid`` or ``s_axi_rvalid`` rises
-at the ``axi_clk`` edge A+2. A table read answers at the ``axi_clk`` edge A+8, after its round trip
-to the tile. A weight access answers after the slot in which the macros were accessed, at an
-``axi_clk`` edge from A+6 to A+20. The following table gives the first data that a write affects.
+at the ``axi_clk`` edge A+2. A write to weight word 0, 1 or 2, and every access answered with
+SLVERR, also answers at A+2. A table read answers at the ``axi_clk`` edge A+8, after its round trip
+to the tile. A weight read or a write to weight word 3 answers after the slot in which the macros
+were accessed, at an ``axi_clk`` edge from A+6 to A+20. The following table gives the first data
+that a write affects.
 
 .. list-table::
    :header-rows: 1
@@ -555,8 +596,8 @@ to the tile. A weight access answers after the slot in which the macros were acc
      - every layer and close marker captured at the hit pins from edge A+2, the edge that raises
        ``s_axi_bvalid``. From that edge, clearing ``run`` holds every ``dec_*`` output at 0.
    * - ``CTRL.bank``, ``SHIFT_IN``, ``SHIFT_HID``, ``SHIFT_OUT``, ``THRESHOLD``
-     - every bin that loads the INT8 register from edge A+2. A pass in progress keeps its own
-       settings.
+     - every bin that enters the classifier queue from edge A+2. A bin already in the queue keeps
+       its own settings.
    * - Table entry
      - every layer captured at the hit pins from edge A+3. A layer captured at A+2 or earlier uses
        the old entry.
@@ -591,7 +632,7 @@ Requests that meet
        most 13 cycles later, and never splits a pass.
    * - Bank switch, shift or threshold write during a pass
      - The pass finishes with the settings it captured. The write applies from the next bin that
-       loads the INT8 register from edge A+2.
+       enters the classifier queue from edge A+2.
    * - Accept during a readout
      - Dropped and counted in ``ACCEPT_BUSY``. The running packet goes on.
    * - History write and readout read in the same cycle
@@ -612,11 +653,13 @@ Requests that meet
        An offer that meets low valids at the edge where it would complete is no transfer. Nothing
        reaches the core, nothing is answered, and the AXI side waits for the next request.
    * - Access in the first cycle after a reset ends
-     - After a core reset, the AXI side offers its ready signals again from its first edge at
-       which the synchronized core reset is no longer asserted, and the access is served normally. After an
-       AXI reset, the first access is served normally and nothing from before the reset is
-       answered. A weight access cut off by the AXI reset is still completed in the core, which
-       can delay the first new access only when the AXI reset was shorter than its minimum.
+     - After a core reset, with ``core_rst_n`` first sampled high at edge R, the AXI side offers
+       its ready signals again from its first edge at or after R+4, and the access is served
+       normally. After an AXI reset, the first access is served normally and nothing from before
+       the reset is answered. A weight access cut off by the AXI reset is still completed in the
+       core, which can delay the first new access only when the AXI reset lasted 4 to 7
+       ``axi_clk`` cycles, shorter than its minimum. An AXI reset of fewer than 4 cycles is not
+       allowed (Gila-TTP specification, Minimum lengths).
    * - Counter event and clearing write at the same edge
      - The counter restarts at 1, so the event is not lost.
    * - Mask write during a bin

@@ -407,17 +407,20 @@ The INT8 register is the head of a queue of two entries. An entry holds the 16 i
 settings of the pass: the bank, ``SHIFT_HID``, ``SHIFT_OUT``, ``THRESHOLD``, the bin number and
 the ``run`` bit of the bin's close marker. An entry stays at the head until its pass has read all
 13 rows, so the second entry holds at most one waiting bin. A bin that finds both entries full is
-dropped and counted in ``CLASS_DROPPED``, and no decision is made for it. Bins closed by rule a
-arrive 16 cycles apart, so the queue never holds more than one entry and the decision latency is
-fixed. Only bins that close early by rule b can arrive faster than the classifier works.
+dropped and counted in ``CLASS_DROPPED``, and no decision is made for it. A bin that arrives at
+the edge that releases the head entry takes the freed place. With normal framing, bins arrive 16
+cycles apart, so the queue never holds more than one entry and the decision latency is fixed. Bins
+closed by rule b, bins of a lone layer 15 and the bins behind them can arrive faster than the
+classifier works.
 
 Settings per pass
 -----------------
 
-The bank, ``SHIFT_HID``, ``SHIFT_OUT`` and ``THRESHOLD`` are sampled when the bin loads the INT8
-register, and ``SHIFT_IN`` is applied in the conversion that loads it. One bin is therefore always
-classified with one set of settings, however the registers change during its pass. A write takes
-effect from the first bin that loads the INT8 register at an edge after the core applied the write.
+The bank, ``SHIFT_HID``, ``SHIFT_OUT`` and ``THRESHOLD`` are sampled when the bin enters the
+classifier queue, also when it enters the second entry and waits there, and ``SHIFT_IN`` is applied
+in the conversion on its way in. One bin is therefore always classified with one set of settings,
+however the registers change while it waits or during its pass. A write takes effect from the first
+bin that enters the queue at an edge after the core applied the write.
 
 Decision
 --------
@@ -512,14 +515,20 @@ Synchronizers
 
 ``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each is synchronized
 in its own domain by ``ttp_reset_sync``, three plain flops in series with the pin on the D input
-of the first. Both assertion and release therefore reach the domain three edges after the pin.
-Every register behind a synchronizer is reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. With ``test_mode`` = 1 the synchronizer output is held inactive, so a scan
-capture does not depend on the pins.
+of the first. An AXI reset therefore reaches the AXI domain three ``axi_clk`` edges after the pin,
+for assertion and release alike. The top's core logic takes the synchronized core reset through one
+more register, so a core reset reaches it four edges after the pin. The same register gives the AXI
+side its view of the core reset. With the pin first sampled low at edge P, the top's core logic is
+reset from edge P+4. With the pin first sampled high at edge R, the first hit, hodoscope and accept
+inputs that it takes are those sampled at R+4, and the AXI side offers its ready signals again from
+its first edge at or after R+4. Every register behind a synchronizer is reset synchronously, because no ASAP7 scan flop
+has an asynchronous reset. With ``test_mode`` = 1 the synchronizer output is held inactive, so a
+scan capture does not depend on the pins.
 
 The top sends the tiles a registered copy of the synchronized core reset, and each tile registers
-it once more. Every clock gate in front of registers with a reset has the reset ORed into its
-enable, so those registers are reset without a write and lose whatever a scan shift left in them.
+it once more, so a tile is reset from edge P+5 and leaves reset one cycle after the top's logic.
+Every clock gate in front of registers with a reset has the reset ORed into its enable, so those
+registers are reset without a write and lose whatever a scan shift left in them.
 
 Each reset alone
 ----------------
@@ -544,7 +553,7 @@ Each reset alone
        and its result is discarded.
      - everything in the core domain. The trigger keeps running with its configuration.
 
-While the synchronized core reset is asserted, the AXI side makes no new offer on
+While the top's core logic is in reset, the AXI side makes no new offer on
 ``s_axi_awready``, ``s_axi_wready`` or ``s_axi_arready``, so no transfer is taken for logic in
 reset. An access that the AXI side accepted before the core reset began and had not yet answered,
 or an offer that completes in the cycle the reset begins, is answered once with SLVERR and is
@@ -562,8 +571,8 @@ Minimum lengths
 A reset pin must stay low long enough to clear every register, pipeline and handshake behind it.
 The length of the synchronized reset equals the number of edges at which the pin is sampled low,
 within one edge at each end when a sample is metastable. Each register stage that follows, such as
-the top's tile-reset register and the tile's own reset register, delays the reset by one edge but
-does not shorten it.
+the top's core reset register, the top's tile-reset register and the tile's own reset register,
+delays the reset by one edge but does not shorten it.
 
 The core reset must cover the following, counted in ``core_clk`` cycles of the synchronized reset:
 
@@ -578,8 +587,9 @@ The core reset must cover the following, counted in ``core_clk`` cycles of the s
      - The first or the last sample of the pin can resolve either way.
    * - Tile-reset register and tile reset register
      - 0
-     - They delay the tile's reset by two edges. The tile leaves reset two cycles after the top,
-       while ``run`` is still 0.
+     - They delay the tile's reset by two edges after the synchronizer, and the top's core reset
+       register delays the top's logic by one. The tile leaves reset one cycle after the top's
+       logic, while ``run`` is still 0.
    * - Tile pipeline
      - 2
      - The first edge clears the layer flags. The partial-sum register has no reset and is
@@ -602,12 +612,12 @@ These items run in parallel, so the core reset needs 1 + max(2, 2) = 3 cycles. T
 minimum is **32 core_clk cycles (16 axi_clk cycles)** of ``core_rst_n`` low, well above that
 need, and it is the length at which the testbench applies the core reset.
 
-For correctness the AXI reset needs little. The AXI side clears at one of its edges and the core
-half sees the synchronized AXI reset at the next ``core_clk`` edge, so one ``axi_clk`` cycle and
-one more for the synchronizer are enough. A weight access that the core half had already passed to
-the classifier, however, is completed before the core half takes another request, because the
-weight port is a level held until the access is done. Its minimum length is set so that this wait
-is over before the AXI side can present its first new request:
+The crossing itself needs little of the AXI reset. The AXI side clears at one of its edges and the
+core half sees the synchronized AXI reset at the next ``core_clk`` edge, so one ``axi_clk`` cycle
+and one more for the synchronizer clear both halves. A weight access that the core half had
+already passed to the classifier, however, is completed before the core half takes another
+request, because the weight port is a level held until the access is done. Its minimum length is
+set so that this wait is over before the AXI side can present its first new request:
 
 .. list-table::
    :header-rows: 1
@@ -629,9 +639,12 @@ is over before the AXI side can present its first new request:
 
 With a synchronized AXI reset of N ``axi_clk`` cycles, the first new request reaches the core at
 edge 2N + 5, which must come after edge 17, so N ≥ 7. One more cycle covers the synchronizer, so
-the specified minimum is **8 axi_clk cycles (16 core_clk cycles)** of ``axi_rst_n`` low. A shorter
-AXI reset is still safe, because the core half holds the first new request until the old access is
-done, but that request then waits up to 17 cycles longer.
+the specified minimum is **8 axi_clk cycles (16 core_clk cycles)** of ``axi_rst_n`` low. An AXI
+reset of 4 to 7 ``axi_clk`` cycles is still safe, because the core half holds the first new request
+until the old access is done, but that request then waits up to 17 cycles longer. One of fewer than
+4 cycles is not allowed, because the master would leave reset before the AXI side enters it. The AXI
+side can then answer an access that the master has dropped, or take a request presented just after
+the master's reset and lose it unanswered when its own reset begins.
 
 Both resets may be asserted together, each for at least its own minimum, from any start state. The
 order in which they end is free.
