@@ -105,7 +105,7 @@ equivalence tools, their versions and the step each one runs are listed in
 [tools/README.rst](tools/README.rst). Build results go to `build/`, best made a link to a cache
 folder.
 
-    make test                       # the CI checks, which .ci/run calls (751 s for commit ef18dca in a clean clone with an empty HOME)
+    make test                       # the CI checks, which .ci/run calls (753 s for commit 72a2905 in a clean clone with an empty HOME)
     make signoff                    # both grades: build, both ECOs, views, sign-off of the final levels, own checks
     make signoff-release-1-1        # release 1.1's configurations (tile and top after the leakage ECO) on this checkout's top
     make GRADE=1250mhz mask         # the layer mask ECO of one grade's top, then mask-views, mask-checks
